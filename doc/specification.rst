@@ -1,0 +1,552 @@
+.. ===========================================================================
+.. specification.rst : specification of the PSA interaction locator
+.. ===========================================================================
+
+=======================================
+PSA interaction locator: specification
+=======================================
+
+1 Design
+========
+
+The locator finds the interaction position of a gamma ray in a segmented
+germanium crystal by pulse-shape analysis. A crystal has 36 segments and a
+core. The front end takes crystal events from the link receiver, prepares six
+aligned and normalized traces for every hit segment, and hands each one to
+the top as a search. The top dispatches searches to four identical engines.
+Each engine compares the traces with basis signals, first on the segment's
+coarse 6 mm grid and then on a 5x5x5 block of the 2 mm grid around the
+coarse minimum, and returns the best point as a 128-bit result.
+
+All datapaths run on the core clock ``clk`` at 1.4 GHz (714 ps). The register
+port runs on ``reg_clk`` at 100 MHz, asynchronous to the core. Every format,
+register and port is given in the Interface specification. This document
+gives the behaviour, the arithmetic and the physical plan.
+
+The array needs 2.0 million searches per second from each locator, which is
+one search every 700 core cycles.
+
+2 Levels, clocks, resets and modes
+==================================
+
+2.1 Levels
+----------
+
+The design has three levels. Each partition is hardened once and placed as a
+macro.
+
+.. table:: Levels
+
+   ==========  ================  ===============================  ===================================================
+   Level       Module            Instances                        Macros
+   ==========  ================  ===============================  ===================================================
+   Top         ``psa_locator``   1                                none of its own
+   Front end   ``psa_frontend``  ``u_frontend``                   8 ``fakeram_256x128`` (event queue)
+   Engine      ``psa_engine``    ``u_engine0`` to ``u_engine3``   16 ``fakeram_256x128``, 2 ``fakeram7_64x256``
+   ==========  ================  ===============================  ===================================================
+
+The sizing parameter is ``LANES`` in ``psa_pkg``, the residual lanes of an
+engine. The supported values are 16, 24 and 32. Twelve lanes are not used,
+because a search then takes 2,800 cycles on each of the four engines, which
+equals the demand with no margin for overhead.
+
+2.2 Clocks and modes
+--------------------
+
+The following table gives the clocks in each mode.
+
+.. table:: Clocks
+
+   ===========  ==============================  ===========  ===========
+   Clock        Use                             ``func``     ``shift``
+   ===========  ==============================  ===========  ===========
+   ``clk``      core clock, every level         0.714 ns     5.0 ns
+   ``reg_clk``  register port, top only         10.0 ns      5.0 ns
+   ===========  ==============================  ===========  ===========
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
+are 1 and both resets are held inactive. ``test_mode`` bypasses the reset
+synchronizers and forces every clock gate open. Scan chains never mix
+``clk`` and ``reg_clk`` registers, and the synchronizer stages are not on any
+chain.
+
+2.3 Resets
+----------
+
+``rst_n`` resets the core domain of every level and ``reg_rst_n`` the
+register-clock domain of the top. Both are active low, asserted
+asynchronously and released synchronously. Each level has its own
+synchronizer (``psa_reset_sync``), made of three stages with an asynchronous
+clear followed by two plain stages. The plain stages make the internal reset
+assert on a clock edge as well, so that a port handshake never falls between
+clock edges in a neighbour's setup window.
+
+* Assertion: the internal reset reaches the logic at the second rising edge
+  of the domain's clock after the reset input falls.
+* Release: the internal reset is removed at the fifth rising edge after the
+  reset input rises.
+* Every register other than the synchronizer stages is reset synchronously.
+  The clock must therefore run while the reset is asserted.
+* No port accepts or offers a transfer while the logic behind it is in
+  reset: ``event_ready``, ``trace_valid``, ``trace_ready``,
+  ``search_valid``, ``search_credit``, ``basis_req_valid``,
+  ``result_valid``, ``result_ready`` and ``reg_ack`` are low from the edge
+  at which the internal reset asserts until it is released. A transfer that
+  completes in the one or two cycles before that edge is accepted by the
+  port and then cleared with the logic behind it.
+
+Minimum lengths. ``rst_n`` must stay low for at least 128 ``clk`` cycles
+(91.4 ns) with ``clk`` running. This covers the synchronizer (5 cycles), the
+deepest pipeline that the reset clears (under 20 cycles), and the return of
+a register-port acknowledge that the reset interrupts (section 8.3: up to
+three ``reg_clk`` cycles, 30 ns, until the master has released ``reg_req``
+and the core has seen it). ``reg_rst_n`` must stay low for at least 8
+``reg_clk`` cycles (80 ns) with ``reg_clk`` running, which covers its own
+synchronizer (5 cycles) and the core's release of an acknowledge that was
+pending when the register domain was reset (section 8.3).
+
+What each reset clears:
+
+* ``rst_n`` alone: every core-domain register of every level (event queue
+  pointers, preparation, dispatcher state and credits, engine slots, trace
+  queue pointers, outstanding requests and sequence numbers, request
+  registers, result queues, configuration registers and counters). SRAM
+  contents are not cleared and are never read before they are written
+  again. The register-domain logic keeps running. An access in progress
+  waits and is performed after the core leaves reset (section 8.3).
+* ``reg_rst_n`` alone: the register-domain synchronizers, ``reg_ack`` and
+  ``reg_rdata``. The core keeps running, and searches are not disturbed.
+* Both together: the union of the above.
+
+After a core reset every engine holds its basis requests for
+``FILL_QUIET_CYCLES`` (4,096) cycles, counted from the release of its
+internal reset (section 6.6).
+
+3 Event input and queue (front end)
+====================================
+
+An event arrives as 154 beats of 128 bits on ``event_*``, with ``event_last``
+on the last beat. Beat 0 is the header, beats 1 to 5 carry the 37 energies
+and beats 6 to 153 carry 37 traces of 32 samples. The Interface
+specification gives the bit positions. Trace samples are 14-bit two's
+complement values, sign-extended in 16-bit containers, with the baseline
+already removed. Energies are 16-bit unsigned values in the same unit as the
+trace amplitude, so a segment that collects energy E shows a trace that
+settles at E.
+
+The event queue holds 2,048 words of 128 bits in eight ``fakeram_256x128``
+macros. Word address ``a`` is held in macro ``a mod 8`` at row ``a / 8``.
+Events are written at consecutive word addresses, modulo 2,048.
+
+``event_ready`` is high outside reset when an event is in progress or when
+at least 154 words are free, so a new event starts only when it fits whole.
+Within an event ``event_ready`` stays high. An event is malformed when
+``event_last`` comes on a beat other than beat 153, or when beat 153 has no
+``event_last``. A malformed event is dropped: its words are released at
+once, beats up to and including the next ``event_last`` are discarded, and
+the register ``FE_DROPPED`` counts it once. A complete event increments
+``FE_EVENTS``.
+
+A write to the queue takes priority over a read of the same macro in the
+same cycle. The read waits one cycle, so the order of the two is free to the
+user and affects only timing.
+
+4 Hit-segment preparation (front end)
+=====================================
+
+Events are prepared in arrival order, one at a time.
+
+4.1 Hit segments and neighbours
+-------------------------------
+
+Segment ``s`` (0 to 35) is hit when bit ``s`` of the header's hit mask is set
+and its energy is greater than ``FE_THRESHOLD``. Segments are numbered ring
+by sector, ``s = 6 * ring + sector``. The four neighbours, in the order in
+which their traces are sent, are:
+
+1. ``n0 = 6 * ring + (sector + 5) mod 6``, the previous sector,
+2. ``n1 = 6 * ring + (sector + 1) mod 6``, the next sector,
+3. ``n2 = 6 * (ring - 1) + sector``, absent when ``ring`` is 0,
+4. ``n3 = 6 * (ring + 1) + sector``, absent when ``ring`` is 5.
+
+An absent neighbour is sent as 32 zero samples. Hit segments are sent in
+increasing segment number. An event with no hit segment sends nothing.
+
+4.2 Start time
+--------------
+
+The core trace ``c[0..31]`` gives the start time ``t0`` in sixteenths of a
+sample. With ``Ec`` the core energy and ``F`` the register
+``FE_T0_FRACTION``, the level is ``L = (Ec * F) >> 8``.
+
+* If ``c[0] >= L``, then ``t0 = 0``.
+* Otherwise, let ``k`` be the first index from 1 to 31 with ``c[k] >= L``.
+  Then ``t0 = 16 * (k - 1) + floor(16 * (L - c[k-1]) / (c[k] - c[k-1]))``,
+  which lies between ``16 * (k - 1)`` and ``16 * k``.
+* If no sample reaches ``L``, then ``t0 = 128`` and the search flag
+  ``NO_T0`` is set.
+
+Comparisons are signed. The quotient comes from a small iterative divider.
+
+4.3 Alignment
+-------------
+
+Each of the six traces is shifted so that ``t0`` falls on reference sample 8.
+With ``d = t0 - 128`` (signed), output sample ``j`` (0 to 31) of a trace
+``s[0..31]`` is found at ``x = 16 * j + d``:
+
+* ``x <= 0``: ``s[0]``,
+* ``x >= 496``: ``s[31]``,
+* otherwise, with ``i = x >> 4`` and ``f = x & 15``:
+  ``s[i] + (((s[i+1] - s[i]) * f) >>> 4)``, where ``>>>`` is an arithmetic
+  shift (rounding towards minus infinity).
+
+The aligned sample lies between ``s[i]`` and ``s[i+1]`` and needs 14 bits.
+
+4.4 Normalization
+-----------------
+
+The reciprocal of an energy ``E`` is ``R(E) = floor(2^24 / E)`` for ``E >= 2``
+and ``2^24 - 1`` for ``E`` of 0 or 1. It comes from a 24-step iterative
+divider. The hit segment's trace and its four neighbours' traces are scaled
+by ``R`` of the hit segment's energy. The core trace is scaled by ``R`` of the
+core energy, because the core collects the charge of every interaction in
+the event and would otherwise exceed its basis whenever more than one
+segment is hit.
+
+The normalized sample is ``n = sat12((a * R) >>> 16)``, where ``a`` is the
+aligned sample and ``sat12`` saturates to the 12-bit two's-complement range
+-2,048 to 2,047. Unit charge is 256, so a trace that settles at ``E`` settles
+at 1.0 = 256 after scaling by ``R(E)``. The range is -8.0 to +7.996. A
+neighbour that collects much more energy than the hit segment saturates.
+Every saturated sample adds the same amount at every grid point, so it
+leaves the minimum to the other samples.
+
+4.5 Search output
+-----------------
+
+Each search leaves on ``trace_*`` as 25 beats: a header beat and 24 beats of
+eight normalized samples, sign-extended to 16 bits. The 192 samples are
+ordered trace by trace (hit segment, ``n0``, ``n1``, ``n2``, ``n3``, core),
+32 samples each, sample ``k`` of a beat in bits ``16k+15:16k``. The header
+carries the event's tag, crystal and crystal type, the segment, the hit
+segment's energy and the flags. ``trace_valid`` may fall between beats.
+``FE_SEARCHES`` counts the searches sent. An event's queue words are
+released when the last beat of its last search has been accepted.
+
+5 Dispatch (top)
+================
+
+The dispatcher sits in the spine under the front end. It holds one credit
+counter per engine, reset to 10, the number of trace-queue entries. When a
+header beat is offered on ``trace_*``, the dispatcher picks the engine with
+the most credits, the lowest number on a tie, decrements its counter and
+forwards the 25 beats to that engine. ``trace_ready`` is high during a
+search, and at a header beat only when some engine has a credit. An engine's
+``search_credit`` pulse increments its counter. A header beat and a credit
+for the same engine in one cycle both take effect.
+
+One search bus runs west (engines 0 and 1) and one east (engines 2 and 3),
+through one spine register stage per engine position. Each engine has its
+own ``search_valid``. Credits return through the same number of stages.
+
+6 Search (engine)
+=================
+
+6.1 Trace queue
+---------------
+
+The trace queue is two ``fakeram7_64x256`` macros read side by side, so one
+address holds a row of 32 samples of 16 bits. It has ten entries of six rows
+(addresses ``6e`` to ``6e+5`` for entry ``e``). An incoming search takes the
+lowest free entry. Its header is kept in registers, and its 24 sample beats
+are collected four at a time into a row buffer. Each full row is written in
+the next cycle. A row write takes priority over a read: the lanes then
+receive an empty cycle, which the accumulator ignores. This costs six cycles
+for every search that arrives during a compute phase. Searches wait in
+arrival order.
+
+6.2 Slots and phases
+--------------------
+
+An engine works on two searches at once, in slots A and B. Slot A always uses
+basis bank 0, slot B bank 1. When a slot is free and a search waits, the
+slot takes it (slot A first when both are free) and sends a coarse request
+for its bank. When the coarse fill has ended, the slot is ready for its
+coarse phase. When the coarse phase ends, the slot sends a fine request, and
+when that fill has ended it is ready for its fine phase. When the fine phase
+ends, the engine sends the result, and once ``result_ready`` has taken it,
+the slot and the trace-queue entry are free and ``search_credit`` pulses for
+one cycle.
+
+The datapath runs one whole phase of one slot at a time. When both slots are
+ready it alternates between them. A bank is written only by its fill and
+read only by its slot's compute, never both in one phase, because the macros
+have one port.
+
+6.3 Basis banks and points
+--------------------------
+
+A bank is eight ``fakeram_256x128`` macros. A bank row is one address across
+the eight macros, 96 basis samples: each 128-bit word holds 12 samples of 10
+bits (sample ``q`` in bits ``10q+9:10q``) and a spare byte in bits
+``127:120``. A grid point is two rows, 192 samples in the same order as the
+search, so point sample ``n`` is row ``2p + n / 96``, macro
+``(n mod 96) / 12``, position ``n mod 12``. The spare bytes of a point carry
+its 2 mm grid coordinates and a valid flag (section 7.2). A coarse fill holds
+1 to 128 points, a fine fill exactly 125.
+
+Basis samples are 10-bit two's complement with unit charge at 256, the same
+scale as the normalized traces.
+
+6.4 Scoring
+-----------
+
+Every cycle the lanes take ``LANES`` trace samples and the matching
+``LANES`` basis samples and weights. For sample ``n`` of a point:
+
+* residual ``r = sat12(t[n] - b[n])``, saturated to -2,048 to 2,047,
+* square ``r * r``, 24 bits,
+* weighted square ``w[n] * r * r``, 28 bits, with ``w[n]`` the 4-bit weight.
+
+A pipelined adder tree sums the lanes into one partial sum a cycle. The
+accumulator's input is registered. The 36-bit accumulator loads the first
+partial sum of a point and adds the others, so the score of a point is
+``S = sum over n of w[n] * r[n]^2``, which is at most 192 * 15 * 2^22 and
+fits in 36 bits. A point takes ``192 / LANES`` cycles.
+
+At a point's last partial sum the score is compared with the running
+minimum one cycle later. A point whose valid flag is clear is never a
+candidate. The first valid point of a phase loads the minimum, and a later
+point replaces it only with a strictly smaller score, so the earliest point
+wins a tie. The winner's coordinates are written straight into a minimum
+register that already holds the fields of the fine request.
+
+The weights are a table of 192 entries of 4 bits, written through the
+register port (``ENG_WEIGHT0`` to ``ENG_WEIGHT0 + 23``), all 1 after reset.
+A weight change takes effect at once, so weights should be written only
+while the engines are idle.
+
+6.5 Results and errors
+----------------------
+
+When the fine phase ends, the result carries the fine minimum's coordinates,
+its score, the header's tag, crystal, type, segment, energy and flags, and
+status ``OK``. The engine number field is 0 when the engine sends it and is
+filled in by the top. Two cases end a search early, with the coordinates 0
+and the score ``2^36 - 1``:
+
+* ``FILL_ERROR``: a fill ended with the wrong number of beats (coarse: not a
+  multiple of 4, or more than 512; fine: not 500). ``ENG_FILL_ERRORS``
+  counts it.
+* ``NO_POINT``: a phase had no valid point.
+
+Either way no fine request follows, and the engine still returns the
+result, frees the slot and returns the credit.
+
+6.6 Requests
+------------
+
+A request is 32 bits: engine, bank, a 2-bit sequence number, crystal type,
+segment, phase and the fine centre. The engine keeps one sequence counter per
+bank, reset to 0, and increments it with every request for that bank. An
+engine has at most one outstanding request per bank, from the cycle the
+request is sent to the accepted last beat of its fill, so it sends requests
+on ``basis_req_*`` with no back-pressure. It sends at most one request a
+cycle, a fine request ahead of a coarse one.
+
+After its internal reset is released, an engine sends no request for 4,096
+cycles. The basis memory delivers the last beat of every fill within 4,000
+cycles of accepting its request (section 7), so every fill that was in
+flight across a core reset has ended before a new request can reuse its bank,
+phase and sequence number.
+
+7 Basis requests and fills
+==========================
+
+7.1 Request path (top)
+----------------------
+
+The top holds one request register for each bank of each engine, eight in
+all. Each engine's request passes one spine stage and is written into its
+register with the engine number filled in. The arbiter serves fine requests
+ahead of coarse ones, round robin within each class, into the output
+register that drives ``basis_req_valid`` and ``basis_req_data``. The output
+register holds its request until ``basis_req_ready`` is high.
+
+7.2 Fills
+---------
+
+The basis memory answers each request on the engine's own ``fillN_*``
+(valid, 512-bit data, last). It serves an engine's requests in the order it
+accepted them and does not interleave two fills on one channel. A fill may
+have idle cycles but is never stalled. Four beats make a point. Beat ``b``
+(0 to 3) of point ``p`` is written at address ``2p + b / 2`` into macros
+``4 * (b mod 2)`` to ``4 * (b mod 2) + 3`` of the bank, word ``w`` of the
+beat (bits ``128w+127:128w``) into macro ``4 * (b mod 2) + w``.
+
+Every beat carries the request's tag in bits 123:120: bank (bit 123), phase
+(bit 122, 1 for fine) and sequence number (bits 121:120). Bits 127:124 are
+0. Beat 0 of a point carries the coordinates x, y and z in bits 253:248,
+381:376 and 509:504, and beat 1 the valid flag in bit 248. All other spare
+bits are 0.
+
+The engine writes a beat only when its tag matches the outstanding request of
+the bank that it names, and drops every other beat without effect
+(``ENG_DROPPED`` counts them). A fill still in flight across a core reset,
+or sent for no request, therefore writes nothing. The accepted beat with
+``fill_last`` ends the fill.
+
+The basis memory must deliver the last beat of a fill within 4,000 cycles of
+accepting its request.
+
+8 Results, register port and configuration
+==========================================
+
+8.1 Results
+-----------
+
+Each engine's result enters a two-entry queue at its spine stage. The stages
+form a chain from engine 0 to engine 3 and on to the east column. At each
+stage the through traffic and the local queue take turns when both wait.
+The merged stream leaves on ``result_*``. Results leave in completion order,
+and the tag and segment identify the search.
+
+8.2 Configuration bus
+---------------------
+
+The register port reaches the partitions over a pipelined configuration bus
+in the core domain. A partition sees ``cfg_valid`` for one cycle with
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. A write takes effect at the end
+of that cycle. For a read, ``cfg_rdata`` holds the register's value from the
+next cycle until the next read. Unmapped addresses read 0, and writes to
+them or to read-only registers are ignored. A write to the broadcast
+partition goes to every engine at once, and a read of it returns 0.
+
+8.3 Register port
+-----------------
+
+The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` and holds them until it samples ``reg_ack`` high. It drops
+``reg_req`` on the ``reg_clk`` edge at which it samples ``reg_ack`` high, and
+raises it again only after it has sampled ``reg_ack`` low. ``reg_rdata`` is
+valid while ``reg_ack`` is high after a read.
+
+``reg_req`` crosses into the core domain through a two-stage synchronizer.
+The core starts an access at a rising edge of the synchronized request,
+taking address and data as qualified data, performs it over the
+configuration bus, loads its read-data register and raises its
+acknowledge. The acknowledge crosses back through a two-stage synchronizer.
+At the first ``reg_clk`` edge at which the synchronized acknowledge is
+seen high and was low one edge before, ``reg_rdata`` loads the core's read
+data and ``reg_ack`` rises, both at that edge. The core drops its acknowledge when the
+synchronized request is low, and ``reg_ack`` follows two or three
+``reg_clk`` edges later.
+
+The core's read-data register has no reset, so a core reset during the
+acknowledge cannot return cleared data. While the core is in reset no access
+is performed. The rising-edge detector is cleared by the core reset, so an
+access whose request is still held when the core leaves reset is performed
+then, as a new access. The minimum ``rst_n`` length makes sure that a
+request whose acknowledge had already started to cross has been released
+before the core leaves reset, so no access is performed twice with changing
+address or data.
+
+A register reset during an access clears ``reg_ack``. The master must hold
+``reg_req`` low while ``reg_rst_n`` is asserted. The minimum ``reg_rst_n``
+length lets the core see the request fall and drop its acknowledge before
+the register domain leaves reset.
+
+9 Throughput and latency
+========================
+
+At 32 lanes a point takes 6 cycles, and a search of about 50 coarse and 125
+fine points computes in about 1,050 cycles, plus six empty cycles for a
+search that arrives during a phase. A coarse fill is 200 beats and a fine
+fill 500. While one slot computes, the other slot's fill proceeds, so the
+datapath waits only when a fine fill and its round trip do not fit in the
+other slot's coarse phase. The plan estimates about 1,280 cycles a search
+for an engine, which is 320 cycles a search for the block, against the
+demand of 700. At 16 lanes the block needs about 520 cycles a search.
+
+From an engine's last coarse partial sum to the fine request at the top's
+``basis_req_*`` there are at most 10 cycles, with ``basis_req_ready`` high.
+The probe point is the engine's signal ``last_coarse_sum``, which is 1 in the
+cycle in which the last partial sum of a coarse phase is at the input of the
+accumulator's input register. If that is cycle ``c``, the request is on
+``basis_req_valid`` no later than cycle ``c + 10``:
+
+.. table:: Fine-request latency
+
+   =====  =========================================================
+   Cycle  Register
+   =====  =========================================================
+   1      accumulator input register
+   2      accumulator
+   3      minimum register, holding the fine request fields
+   4      engine output register (``basis_req_valid`` of the engine)
+   5      spine stage
+   6      top request register
+   7-9    worst wait behind the other three engines' fine requests
+   10     output register (``basis_req_valid`` of the top)
+   =====  =========================================================
+
+An engine never has two fine requests waiting, because its phases run one
+at a time, and its coarse request waits in its own register, so it never
+delays a fine one.
+
+10 Floorplan
+============
+
+The die is a strip of about 1,075 by 269 um at 4:1. From west to east it
+holds ``u_engine0``, ``u_engine1``, ``u_frontend``, ``u_engine2``,
+``u_engine3`` and a top column on the east edge. The front end sits in the
+middle, so that dispatch travels at most two engines to either side. Every
+engine abuts the north edge in orientation R0, so that its fill pins lie
+under its own fill ports and one constraint set serves all four places.
+
+A top spine 20 um high runs along the south edge under every partition and
+carries dispatch, results, requests and configuration, with a pipeline stage
+under each engine. The top routes no horizontal wire over a partition (M7 is
+vertical), so every east-west wire runs in the spine. A top strip 5 um high
+along the north edge holds the buffers of the fill and request ports. The
+request registers and arbiter sit in the spine under the front end, and the
+request climbs the 12 um channel between ``u_frontend`` and ``u_engine2``. The
+east column holds the result merge, the register port and its
+synchronizers. Plain channels between partitions are at most 12 um.
+
+Partition outlines follow the utilization targets, 62% for the engine and
+64% for the front end. The plan's estimates are about 220 by 243 um for the
+engine and 112 by 243 um for the front end, to be replaced by the figures
+of the first synthesis. In an engine, bank 0 runs along the north edge and
+bank 1 along the south edge, as mirrored pairs whose pin edges face a shared
+channel, with the lanes, adder tree and accumulator in the band between and
+the two trace-queue macros at the west end of the band. In the front end,
+four event-queue macros run along the north edge and four along the south
+edge as mirrored pairs.
+
+Partitions route on M1 to M6, with supply pins as M6 straps. The top routes
+on M1 to M7, joins the partitions with M7 straps and has its own mesh on M8
+and M9.
+
+11 Clocking
+===========
+
+``clk`` enters at the south edge under the front end. The top builds a
+balanced trunk along the spine to each partition's clock pin, at the middle
+of the partition's south edge, and balances it against the insertion delay
+that each partition's timing view states. Each partition builds its own
+tree. The SRAM clock pins hang on the register tree. ``reg_clk`` enters at
+the east edge and stays in the east column. Clock gates sit behind the
+wrapper ``psa_clock_gate``: one for each slot's compute and one for each
+bank's fill path in every engine.
+
+12 Power
+========
+
+The static IR-drop limit of 2.5% per rail is shared as 1.0% inside each
+partition and 1.5% in the top. SRAM power is taken from the Liberty's
+clock-pin energy over the workload's activity, and raised where lower to
+2.5 mW for each ``fakeram_256x128`` and 2.0 mW for each
+``fakeram7_64x256``. The SRAM Liberty has a typical view only, so every
+figure that rests on it is an estimate.
