@@ -138,4 +138,26 @@ package psa_pkg;
   localparam logic [7:0] ENG_STATUS     = 8'h23;
   localparam logic [31:0] WEIGHT_RESET  = 32'h1111_1111;
 
+  // Engine
+  localparam int TRACE_ROW_SAMPLES  = 32;
+  localparam int BEAT_SAMPLES       = 8;
+  localparam int CONTAINER_WIDTH    = 16;
+  localparam int HEADER_WIDTH       = 128 - HDR_FLAGS_LSB;
+
+  // Top
+  localparam int ENGINES          = 4;
+
+  // Top configuration bus, one select per partition
+  localparam int CFG_SELECTS      = 6;
+  localparam int SELECT_TOP       = 0;
+  localparam int SELECT_FRONTEND  = 1;
+  localparam int SELECT_ENGINE0   = 2;
+
+  // Front end
+  localparam int FRONTEND_LANES    = 8;
+  localparam int QUEUE_MACROS      = 8;
+  localparam int QUEUE_ADDR_WIDTH  = 11;
+  localparam int TRACE_WORDS       = 4;
+  localparam int SEARCH_FIFO_DEPTH = 4;
+
 endpackage

@@ -1,0 +1,8 @@
+// ============================================================================
+// lint.vlt : lint waivers for the engine
+// ============================================================================
+
+`verilator_config
+
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/engine/psa_engine.sv" -match "*'scan_en'*"
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/engine/psa_engine.sv" -match "*'scan_in'*"
