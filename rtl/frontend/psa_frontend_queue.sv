@@ -1,0 +1,117 @@
+// ============================================================================
+// psa_frontend_queue.sv : event queue macros and read return
+// ============================================================================
+
+module psa_frontend_queue
+  import psa_pkg::*;
+#(
+  parameter int TAG_WIDTH = 3
+)
+(
+  input  logic                        clk,
+  input  logic                        reset,
+
+  // Write port, from the beat register
+  input  logic                        write_valid,
+  input  logic [QUEUE_ADDR_WIDTH-1:0] write_addr,
+  input  logic [127:0]                write_data,
+
+  // Read port
+  input  logic                        read_request,
+  input  logic [QUEUE_ADDR_WIDTH-1:0] read_addr,
+  input  logic [TAG_WIDTH-1:0]        read_tag,
+  output logic                        read_grant,
+
+  // Read return, three cycles after the grant
+  output logic                        return_valid,
+  output logic [TAG_WIDTH-1:0]        return_tag,
+  output logic [127:0]                return_data
+);
+
+  localparam int MACRO_WIDTH = $clog2(QUEUE_MACROS);
+  localparam int ROW_WIDTH   = QUEUE_ADDR_WIDTH - MACRO_WIDTH;
+
+  logic [MACRO_WIDTH-1:0] write_macro;
+  logic [MACRO_WIDTH-1:0] read_macro;
+
+  logic [127:0]           macro_rdata  [QUEUE_MACROS];
+  logic [127:0]           capture_q    [QUEUE_MACROS];
+
+  logic                   issued_q;
+  logic [MACRO_WIDTH-1:0] issued_macro_q;
+  logic [TAG_WIDTH-1:0]   issued_tag_q;
+  logic                   captured_q;
+  logic [MACRO_WIDTH-1:0] captured_macro_q;
+  logic [TAG_WIDTH-1:0]   captured_tag_q;
+  logic                   selected_q;
+  logic [TAG_WIDTH-1:0]   selected_tag_q;
+  logic [127:0]           selected_data_q;
+
+  // --------------------------------------------------------------------------
+  // Macros
+  // --------------------------------------------------------------------------
+
+  assign write_macro = write_addr[MACRO_WIDTH-1:0];
+  assign read_macro  = read_addr[MACRO_WIDTH-1:0];
+
+  // A write wins its macro, and the refused read is simply offered again.
+  assign read_grant = read_request && !(write_valid && write_macro == read_macro);
+
+  for (genvar m = 0; m < QUEUE_MACROS; m++) begin : macro
+    logic                 write_here;
+    logic                 read_here;
+    logic [ROW_WIDTH-1:0] row;
+
+    assign write_here = write_valid && write_macro == MACRO_WIDTH'(m);
+    assign read_here  = read_grant && read_macro == MACRO_WIDTH'(m);
+    assign row        = write_here ? write_addr[QUEUE_ADDR_WIDTH-1:MACRO_WIDTH]
+                                   : read_addr[QUEUE_ADDR_WIDTH-1:MACRO_WIDTH];
+
+    psa_sram_256x128 u_sram (
+      .clk    (clk),
+      .enable (write_here || read_here),
+      .write  (write_here),
+      .addr   (row),
+      .wdata  (write_data),
+      .rdata  (macro_rdata[m])
+    );
+
+    // Each macro output lands in its own register with no logic in front,
+    // because the macro leaves only about 470 ps of the cycle.
+    always_ff @(posedge clk) begin
+      capture_q[m] <= macro_rdata[m];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Return
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issued_q   <= 1'b0;
+      captured_q <= 1'b0;
+      selected_q <= 1'b0;
+    end else begin
+      issued_q   <= read_grant;
+      captured_q <= issued_q;
+      selected_q <= captured_q;
+    end
+  end
+
+  // The word is selected into a register of its own, so every consumer
+  // starts from a flop and not from the far side of an 8:1 select.
+  always_ff @(posedge clk) begin
+    issued_macro_q   <= read_macro;
+    issued_tag_q     <= read_tag;
+    captured_macro_q <= issued_macro_q;
+    captured_tag_q   <= issued_tag_q;
+    selected_tag_q   <= captured_tag_q;
+    selected_data_q  <= capture_q[captured_macro_q];
+  end
+
+  assign return_valid = selected_q;
+  assign return_tag   = selected_tag_q;
+  assign return_data  = selected_data_q;
+
+endmodule

@@ -1,0 +1,15 @@
+rtl/psa_pkg.sv
+rtl/common/psa_reset_sync.sv
+rtl/common/psa_sram_256x128.sv
+models/fakeram_256x128.sv
+rtl/frontend/psa_frontend_input.sv
+rtl/frontend/psa_frontend_queue.sv
+rtl/frontend/psa_frontend_divider.sv
+rtl/frontend/psa_frontend_control.sv
+rtl/frontend/psa_frontend_window.sv
+rtl/frontend/psa_frontend_lane.sv
+rtl/frontend/psa_frontend_lanes.sv
+rtl/frontend/psa_frontend_output.sv
+rtl/frontend/psa_frontend_registers.sv
+rtl/frontend/psa_frontend.sv
+tests/unit/frontend/psa_frontend_tb.sv
