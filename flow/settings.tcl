@@ -1,0 +1,167 @@
+# ============================================================================
+# settings.tcl : layout settings of every level, by stage
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set rtl_dir      [file normalize [file join [file dirname [info script]] .. rtl]]
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set tech_lef   $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeram7_64x256.lef]
+
+# Liberty by corner; the SRAMs have a typical view only, which every
+# corner reads.
+foreach {corner tag} {slow SS typical TT fast FF} {
+  set corner_libs($corner) {}
+  foreach vt {R L SL} {
+    foreach group {AO_ INVBUF_ OA_ SIMPLE_} {
+      lappend corner_libs($corner) [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}${vt}VT_${tag}_nldm_*.lib*]] 0]
+    }
+    lappend corner_libs($corner) $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  lappend corner_libs($corner) \
+    $platform_dir/lib/NLDM/fakeram_256x128.lib \
+    $platform_dir/lib/NLDM/fakeram7_64x256.lib
+}
+
+set site       asap7sc7p5t
+set row_height 0.270
+
+# Partition origins and sizes snap to 0.432 um, a whole number of sites
+# (8) and of M5 tracks (9), so that a partition's pins stay on the top's
+# M5 tracks wherever it is placed.
+set block_grid 0.432
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilization counts cells and macros over the core. The synthesized cell
+# area is raised by the repair allowance before the width is worked out.
+set utilization(psa_engine)       0.62
+set utilization(psa_frontend)     0.64
+set repair_allowance              1.15
+set core_height(psa_engine)       243.0
+set core_height(psa_frontend)     243.0
+
+# Macro names, and the instance names that pick each bank
+set bank_macro                    fakeram_256x128
+set queue_macro                   fakeram7_64x256
+set bank_pattern(0)               {bank\W*0(?![0-9])}
+set bank_pattern(1)               {bank\W*1(?![0-9])}
+
+# Rows stop this far from every macro edge.
+set macro_halo                    2.0
+
+# Gap between the pin edges of a mirrored pair, and between the two
+# trace-queue macros.
+set pin_channel                   12.0
+
+# Top strip: spine, partitions, north strip; 4:1 outline
+set spine_height                  20.0
+set north_strip_height            5.0
+set die_aspect                    4.0
+set plain_channel                 10.0
+set request_channel               12.0
+set partition_order               {u_engine0 u_engine1 u_frontend u_engine2 u_engine3}
+
+# ----------------------------------------------------------------------------
+# Pins and routing layers
+# ----------------------------------------------------------------------------
+
+set pin_layer_vertical            M5
+set pin_layer_horizontal          M4
+set min_routing_layer             M2
+set max_routing_layer(psa_engine)   M6
+set max_routing_layer(psa_frontend) M6
+set max_routing_layer(psa_locator)  M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set tap_cell                      TAPCELL_ASAP7_75t_R
+set tap_distance                  25.0
+
+set rail_width                    0.018
+set m5_strap_width                0.120
+set m5_strap_spacing              0.072
+set m5_strap_pitch                5.4
+set m6_strap_width                0.288
+set m6_strap_spacing              0.096
+set m6_strap_pitch                5.4
+set m7_strap_width                0.544
+set m7_strap_spacing              0.192
+set m7_strap_pitch                10.8
+set mesh_width                    1.6
+set mesh_spacing                  1.0
+set mesh_pitch                    21.6
+
+# The kit's V6 and V7 want 45 nm between cuts and V8 57 nm, which the
+# default via arrays break.
+set cut_pitch_m6_m7               0.078
+set cut_pitch_m7_m8               0.078
+set cut_pitch_m8_m9               0.114
+
+# The platform gives M8 and M9 no resistance, which stops drop analysis.
+set m8_resistance                 8.4e-3
+set m9_resistance                 8.9e-3
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains as {scan_in bit, scan_out bit, clock port}
+set scan_chains(psa_engine)       {{0 0 clk} {1 1 clk} {2 2 clk} {3 3 clk}}
+set scan_chains(psa_frontend)     {{0 0 clk} {1 1 clk}}
+set scan_chains(psa_locator)      {{18 18 clk} {19 19 clk} {20 20 reg_clk}}
+
+# Plain flop to scan flop of the same drive; both have only QN.
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_R  SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R  SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R  SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+  DFFLQNx1_ASAP7_75t_R  SDFLx1_ASAP7_75t_R
+  DFFLQNx2_ASAP7_75t_R  SDFLx2_ASAP7_75t_R
+  DFFLQNx3_ASAP7_75t_R  SDFLx3_ASAP7_75t_R
+}
+
+# Chains zig-zag through bands of this depth along their stripes.
+set scan_band_height              10.0
+set scan_enable_fanout            32
+set scan_enable_buffer            BUFx4f_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density                 0.70
+set max_fanout                    32
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+# Placeholder constraints for a level whose SDC is not written yet: slow
+# corner with 5% on-chip variation, in ps as the kit's Liberty.
+set derate_late                   1.05
+set derate_early                  0.95
+set clock_uncertainty             21
+set clock_period(clk)             714
+set clock_period(reg_clk)         10000
+set clock_wire_layer              M5

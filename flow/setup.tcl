@@ -1,0 +1,128 @@
+# ============================================================================
+# setup.tcl : libraries, level and helpers shared by every step
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+file mkdir $build_dir
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
+
+foreach lib $corner_libs($corner) {
+  read_liberty $lib
+}
+if {[info exists ::env(BLOCK_LIBS)]} {
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Instance names of the synchronizer wrappers, taken from the RTL so that the
+# flow follows a rename.
+proc synchronizer_names {} {
+  global rtl_dir
+  set names {}
+  foreach file [glob -nocomplain $rtl_dir/*/*.sv] {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    foreach {match module name} [regexp -all -inline {\m(psa_reset_sync|psa_sync)\s+(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc is_synchronizer {inst_name} {
+  foreach name [synchronizer_names] {
+    if {[regexp "(^|\[./\])${name}\[./_\]" $inst_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_flop {master} {
+  return [regexp {^(DFF|SDF)} [$master getName]]
+}
+
+# Port that a register's clock comes from, through buffers, inverters and
+# clock gates; the edge flips with each inverter.
+proc clock_root {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set next NULL
+    foreach pin {CLK A} {
+      set next [$inst findITerm $pin]
+      if {$next ne "NULL"} {
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net [$next getNet]
+  }
+  return [list none 0]
+}
+
+proc clock_domain {inst} {
+  lassign [clock_root [$inst findITerm CLK]] port inverted
+  set edge [expr {[string match DFFL* [[$inst getMaster] getName]] || [string match SDFL* [[$inst getMaster] getName]] ? !$inverted : $inverted}]
+  return [expr {$edge ? "$port/fall" : "$port/rise"}]
+}
