@@ -1,0 +1,1111 @@
+// ============================================================================
+// psa_tb.sv : self-checking testbench of the locator
+// ============================================================================
+
+module psa_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import psa_pkg::*;
+  import psa_tb_pkg::*;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic                  clk;
+  logic                  rst_n;
+  logic                  reg_clk;
+  logic                  reg_rst_n;
+
+  logic                  event_valid;
+  logic                  event_ready;
+  logic [127:0]          event_data;
+  logic                  event_last;
+
+  logic                  basis_req_valid;
+  logic                  basis_req_ready;
+  logic [31:0]           basis_req_data;
+
+  logic                  fill0_valid;
+  logic [FILL_WIDTH-1:0] fill0_data;
+  logic                  fill0_last;
+  logic                  fill1_valid;
+  logic [FILL_WIDTH-1:0] fill1_data;
+  logic                  fill1_last;
+  logic                  fill2_valid;
+  logic [FILL_WIDTH-1:0] fill2_data;
+  logic                  fill2_last;
+  logic                  fill3_valid;
+  logic [FILL_WIDTH-1:0] fill3_data;
+  logic                  fill3_last;
+
+  logic                  result_valid;
+  logic                  result_ready;
+  logic [127:0]          result_data;
+
+  logic                  reg_req;
+  logic                  reg_ack;
+  logic                  reg_write;
+  logic [15:0]           reg_addr;
+  logic [31:0]           reg_wdata;
+  logic [31:0]           reg_rdata;
+
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  logic                  core_settled;
+  logic                  register_settled;
+  logic                  started;
+
+  psa_locator dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         ('0),
+    .scan_out        (scan_out),
+    .event_valid     (event_valid),
+    .event_ready     (event_ready),
+    .event_data      (event_data),
+    .event_last      (event_last),
+    .basis_req_valid (basis_req_valid),
+    .basis_req_ready (basis_req_ready),
+    .basis_req_data  (basis_req_data),
+    .fill0_valid     (fill0_valid),
+    .fill0_data      (fill0_data),
+    .fill0_last      (fill0_last),
+    .fill1_valid     (fill1_valid),
+    .fill1_data      (fill1_data),
+    .fill1_last      (fill1_last),
+    .fill2_valid     (fill2_valid),
+    .fill2_data      (fill2_data),
+    .fill2_last      (fill2_last),
+    .fill3_valid     (fill3_valid),
+    .fill3_data      (fill3_data),
+    .fill3_last      (fill3_last),
+    .result_valid    (result_valid),
+    .result_ready    (result_ready),
+    .result_data     (result_data),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .reg_req         (reg_req),
+    .reg_ack         (reg_ack),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Models
+  // ==========================================================================
+
+  psa_tb_link u_link (
+    .clk          (clk),
+    .core_settled (core_settled),
+    .event_ready  (event_ready),
+    .event_valid  (event_valid),
+    .event_data   (event_data),
+    .event_last   (event_last)
+  );
+
+  psa_tb_basis u_basis (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .core_settled    (core_settled),
+    .started         (started),
+    .basis_req_valid (basis_req_valid),
+    .basis_req_ready (basis_req_ready),
+    .basis_req_data  (basis_req_data),
+    .fill0_valid     (fill0_valid),
+    .fill0_data      (fill0_data),
+    .fill0_last      (fill0_last),
+    .fill1_valid     (fill1_valid),
+    .fill1_data      (fill1_data),
+    .fill1_last      (fill1_last),
+    .fill2_valid     (fill2_valid),
+    .fill2_data      (fill2_data),
+    .fill2_last      (fill2_last),
+    .fill3_valid     (fill3_valid),
+    .fill3_data      (fill3_data),
+    .fill3_last      (fill3_last)
+  );
+
+  psa_tb_results u_results (
+    .clk          (clk),
+    .core_settled (core_settled),
+    .started      (started),
+    .result_valid (result_valid),
+    .result_ready (result_ready),
+    .result_data  (result_data)
+  );
+
+  psa_tb_registers u_registers (
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_n),
+    .register_settled (register_settled),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  localparam real REG_PERIOD      = 10.0;
+  localparam real REG_PHASE       = 3.1;
+  localparam int  CORE_RESET_MIN  = 128;
+  localparam int  REG_RESET_MIN   = 8;
+  localparam int  CONFIG_LIMIT    = 1024;
+
+  real clk_period;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.714;
+    clk = 1'b0;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #(REG_PHASE);
+    forever begin
+      #(REG_PERIOD / 2.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+
+  int bench_errors;
+
+  initial bench_errors = 0;
+
+  function automatic int error_total();
+    return bench_errors + u_link.errors + u_basis.errors + u_results.errors + u_registers.errors;
+  endfunction
+
+  task automatic fail(string message);
+    $display("ERROR %0t: %s", $realtime, message);
+    bench_errors++;
+  endtask
+
+  task automatic finish_run();
+    if (error_total() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_total());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (error_total() > 20) begin
+      $display("stopping after %0d errors", error_total());
+      finish_run();
+    end
+  end
+
+  real watchdog_us;
+
+  initial begin
+    watchdog_us = 400.0;
+    #1;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail("watchdog expired");
+    u_results.report_missing();
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Reset windows and port checks
+  // ==========================================================================
+
+  // The internal reset asserts at the second rising edge after the input
+  // falls and is removed at the fifth after it rises, so the ports sampled at
+  // edges fall+3 to rise+5 must all be low.
+  int  core_fall_edges;
+  int  core_rise_edges;
+  bit  core_reset_seen;
+  int  reg_fall_edges;
+  int  reg_rise_edges;
+  bit  reg_reset_seen;
+  bit  judging;
+  real clk_edge_time;
+  real reg_edge_time;
+
+  initial begin
+    core_fall_edges  = 0;
+    core_rise_edges  = 0;
+    core_reset_seen  = 1'b0;
+    reg_fall_edges   = 0;
+    reg_rise_edges   = 0;
+    reg_reset_seen   = 1'b0;
+    judging          = 1'b0;
+    core_settled     = 1'b0;
+    register_settled = 1'b0;
+    started          = 1'b0;
+    clk_edge_time    = 0.0;
+    reg_edge_time    = 0.0;
+  end
+
+  always @(negedge rst_n)
+    core_settled = 1'b0;
+
+  always @(negedge reg_rst_n)
+    register_settled = 1'b0;
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    if (!rst_n) begin
+      core_fall_edges++;
+      core_rise_edges = 0;
+      core_reset_seen = 1'b1;
+    end else begin
+      core_fall_edges = 0;
+      if (core_rise_edges < 1_000_000_000)
+        core_rise_edges++;
+    end
+
+    if ((!rst_n && core_fall_edges >= 3) || (rst_n && core_reset_seen && core_rise_edges <= 5)) begin
+      if (event_ready !== 1'b0)
+        fail("event_ready not low in core reset");
+      if (basis_req_valid !== 1'b0)
+        fail("basis_req_valid not low in core reset");
+      if (result_valid !== 1'b0)
+        fail("result_valid not low in core reset");
+    end
+
+    core_settled <= rst_n && core_reset_seen && core_rise_edges >= 6;
+    if (core_settled)
+      started <= 1'b1;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edge_time = $realtime;
+    if (!reg_rst_n) begin
+      reg_fall_edges++;
+      reg_rise_edges = 0;
+      reg_reset_seen = 1'b1;
+    end else begin
+      reg_fall_edges = 0;
+      if (reg_rise_edges < 1_000_000_000)
+        reg_rise_edges++;
+    end
+
+    if ((!reg_rst_n && reg_fall_edges >= 3) || (reg_rst_n && reg_reset_seen && reg_rise_edges <= 5)) begin
+      if (reg_ack !== 1'b0)
+        fail("reg_ack not low in register reset");
+    end
+
+    register_settled <= reg_rst_n && reg_reset_seen && reg_rise_edges >= 6;
+  end
+
+  // Outputs move only at their own clock edges, also when a reset input
+  // falls between edges.
+  always @(event_ready, basis_req_valid, basis_req_data, result_valid, result_data) begin
+    if (judging && $realtime != clk_edge_time)
+      fail("a core-domain output changed between clk edges");
+  end
+
+  always @(reg_ack, reg_rdata) begin
+    if (judging && $realtime != reg_edge_time)
+      fail("a register-domain output changed between reg_clk edges");
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Reset inputs change a quarter period after an edge, away from both edges.
+  task automatic register_reset(int cycles);
+    @(posedge reg_clk);
+    #(REG_PERIOD / 4.0);
+    reg_rst_n = 1'b0;
+    #(cycles * REG_PERIOD);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Called at a clk edge, so that the reset falls within the same cycle.
+  task automatic core_reset(int cycles);
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    u_link.restart();
+    #(cycles * clk_period);
+    rst_n = 1'b1;
+    u_results.restart();
+    u_basis.clear_counts();
+    u_link.pause = 1'b0;
+  endtask
+
+  task automatic both_resets(int core_cycles, int reg_cycles);
+    @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    u_link.restart();
+    fork
+      begin
+        #(core_cycles * clk_period);
+        rst_n = 1'b1;
+        u_results.restart();
+        u_basis.clear_counts();
+        u_link.pause = 1'b0;
+      end
+      begin
+        #(reg_cycles * REG_PERIOD);
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Random inputs for a while before the first reset, so that the reset
+  // starts from a scrambled state.
+  task automatic scramble(int cycles);
+    u_link.scramble  = 1'b1;
+    u_basis.scramble = 1'b1;
+    repeat (cycles) @(posedge clk);
+    u_link.scramble  = 1'b0;
+    u_basis.scramble = 1'b0;
+    u_link.restart();
+  endtask
+
+  task automatic start_up();
+    @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    #(CORE_RESET_MIN * clk_period * 2.0);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    u_link.pause = 1'b0;
+    u_basis.clear_counts();
+    judging = 1'b1;
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic write_register(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    bit          done;
+
+    u_registers.access(1'b1, addr, data, unused, done);
+    if (!done)
+      fail($sformatf("write of %04h not completed", addr));
+  endtask
+
+  task automatic read_register(logic [15:0] addr, output logic [31:0] data);
+    bit done;
+
+    u_registers.access(1'b0, addr, 32'h0, data, done);
+    if (!done)
+      fail($sformatf("read of %04h not completed", addr));
+  endtask
+
+  task automatic expect_register(logic [15:0] addr, logic [31:0] value, string name);
+    logic [31:0] data;
+
+    read_register(addr, data);
+    if (data !== value)
+      fail($sformatf("%s (%04h) reads %08h, expected %08h", name, addr, data, value));
+  endtask
+
+  function automatic logic [15:0] engine_address(int engine, logic [7:0] register);
+    return {8'(PART_ENGINE0 + engine), register};
+  endfunction
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  string       case_directory;
+  string       case_name;
+  logic [47:0] config_words [0:CONFIG_LIMIT];
+  int          config_count;
+
+  task automatic load_case(string name);
+    u_link.load({case_directory, "/", name, ".events.hex"});
+    u_results.load({case_directory, "/", name, ".results.hex"});
+
+    config_words[0] = '1;
+    $readmemh({case_directory, "/", name, ".config.hex"}, config_words);
+    if (&config_words[0]) begin
+      fail($sformatf("cannot read %s.config.hex", name));
+      config_count = 0;
+    end else begin
+      config_count = int'(config_words[0]);
+      if (config_count > CONFIG_LIMIT) begin
+        fail($sformatf("%s.config.hex gives %0d writes", name, config_count));
+        config_count = 0;
+      end
+    end
+    $display("case %s: %0d events, %0d results, %0d register writes", name,
+             u_link.file_event_count, u_results.expected_count, config_count);
+  endtask
+
+  task automatic apply_config();
+    for (int k = 0; k < config_count; k++)
+      write_register(config_words[k + 1][47:32], config_words[k + 1][31:0]);
+  endtask
+
+  int events_queued;
+
+  task automatic queue_events(int first, int count);
+    for (int k = first; k < first + count && k < u_link.file_event_count; k++) begin
+      u_link.append_event(k);
+      u_results.arm_tag(u_link.event_tag(k));
+      events_queued++;
+    end
+  endtask
+
+  task automatic wait_results(int limit_cycles);
+    int waited;
+
+    waited = 0;
+    while (u_results.pending_count() != 0 || !u_link.finished()) begin
+      core_cycles(64);
+      waited += 64;
+      if (waited > limit_cycles) begin
+        fail($sformatf("results still missing after %0d cycles", waited));
+        u_results.report_missing();
+        return;
+      end
+    end
+    core_cycles(200);
+  endtask
+
+  // Counters and status after the traffic has drained.
+  task automatic check_counters(int events, int dropped, bit per_engine);
+    logic [31:0] data;
+    int          searches;
+    int          done_total;
+
+    searches = u_results.accepted_since_restart;
+    expect_register({PART_FRONTEND, FE_EVENTS},   32'(events),                 "FE_EVENTS");
+    expect_register({PART_FRONTEND, FE_DROPPED},  32'(dropped),                "FE_DROPPED");
+    expect_register({PART_FRONTEND, FE_SEARCHES}, 32'(searches),               "FE_SEARCHES");
+    expect_register({PART_FRONTEND, FE_LEVEL},    32'h0,                       "FE_LEVEL");
+    expect_register({PART_TOP, TOP_RESULTS},      32'(searches),               "TOP_RESULTS");
+    expect_register({PART_TOP, TOP_REQUESTS},     32'(u_basis.accepted),       "TOP_REQUESTS");
+    expect_register({PART_TOP, TOP_CREDITS},      32'h0000_AAAA,               "TOP_CREDITS");
+
+    done_total = 0;
+    for (int e = 0; e < 4; e++) begin
+      read_register(engine_address(e, ENG_DONE), data);
+      done_total += int'(data);
+      if (per_engine && data != 32'(u_results.engine_count[e]))
+        fail($sformatf("ENG_DONE of engine %0d is %0d, its results %0d", e, data, u_results.engine_count[e]));
+      expect_register(engine_address(e, ENG_STATUS), 32'h0, "ENG_STATUS");
+    end
+    if (done_total != searches)
+      fail($sformatf("ENG_DONE adds up to %0d for %0d results", done_total, searches));
+  endtask
+
+  task automatic check_engine_errors(int fill_errors);
+    logic [31:0] data;
+    int          total;
+
+    total = 0;
+    for (int e = 0; e < 4; e++) begin
+      read_register(engine_address(e, ENG_FILL_ERRORS), data);
+      total += int'(data);
+    end
+    if (total != fill_errors)
+      fail($sformatf("ENG_FILL_ERRORS add up to %0d, expected %0d", total, fill_errors));
+  endtask
+
+  task automatic check_dropped(int engine, int low, int high);
+    logic [31:0] data;
+
+    read_register(engine_address(engine, ENG_DROPPED), data);
+    if (int'(data) < low || int'(data) > high)
+      fail($sformatf("ENG_DROPPED of engine %0d is %0d, expected %0d to %0d", engine, data, low, high));
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Cycles allowed for a set of searches, with the quiet time after a reset
+  // and ample room for the searches themselves.
+  function automatic int search_budget(int searches);
+    return FILL_QUIET_CYCLES + 20_000 + 4_000 * searches;
+  endfunction
+
+  task automatic run_case(string name, int link_idle, int result_ready, int ready_drop, int fill_idle);
+    load_case(name);
+    u_link.idle_percent        = link_idle;
+    u_results.ready_percent    = result_ready;
+    u_basis.ready_drop_percent = ready_drop;
+    u_basis.idle_percent       = fill_idle;
+
+    start_up();
+    apply_config();
+    queue_events(0, u_link.file_event_count);
+    wait_results(search_budget(u_results.expected_count));
+
+    check_counters(events_queued, 0, 1'b1);
+    check_engine_errors(0);
+    for (int e = 0; e < 4; e++)
+      check_dropped(e, 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sustained workload
+  // --------------------------------------------------------------------------
+
+  // The figure is the spacing of accepted results from the ninth to the
+  // eighth from last, which leaves out the fill of the pipeline and its drain.
+  task automatic test_workload();
+    int count;
+    int first;
+    int last;
+
+    run_case(case_name, 2, 95, 0, 2);
+
+    count = u_results.accepted;
+    if (count < 24) begin
+      fail($sformatf("only %0d results, too few for the throughput window", count));
+      return;
+    end
+    first = u_results.accept_cycle[8];
+    last  = u_results.accept_cycle[count - 8];
+    $display("throughput window: results 9 to %0d, cycles %0d to %0d", count - 7, first, last);
+    $display("FIGURE search_cycles %0d", (last - first + (count - 16) / 2) / (count - 16));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Malformed events
+  // --------------------------------------------------------------------------
+
+  task automatic test_malformed();
+    load_case(case_name);
+    u_link.idle_percent        = 10;
+    u_results.ready_percent    = 80;
+    u_basis.ready_drop_percent = 10;
+    u_basis.idle_percent       = 5;
+
+    if (u_link.file_event_count != 2)
+      fail($sformatf("the malformed case needs two events, it has %0d", u_link.file_event_count));
+
+    start_up();
+    apply_config();
+
+    queue_events(0, 1);
+    u_link.append_malformed(0, 16'hBAD0, 100);
+    u_link.append_malformed(0, 16'hBAD1, EVENT_BEATS + 6);
+    queue_events(1, 1);
+    wait_results(search_budget(u_results.expected_count));
+
+    check_counters(2, 2, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port
+  // --------------------------------------------------------------------------
+
+  task automatic test_registers();
+    logic [31:0] value;
+
+    start_up();
+
+    expect_register({PART_TOP, TOP_ID},       LOCATOR_ID,   "TOP_ID");
+    expect_register({PART_TOP, TOP_SCRATCH},  32'h0,        "TOP_SCRATCH");
+    expect_register({PART_TOP, TOP_RESULTS},  32'h0,        "TOP_RESULTS");
+    expect_register({PART_TOP, TOP_CREDITS},  32'h0000_AAAA, "TOP_CREDITS");
+    expect_register({PART_TOP, TOP_REQUESTS}, 32'h0,        "TOP_REQUESTS");
+
+    expect_register({PART_FRONTEND, FE_THRESHOLD},   32'(THRESHOLD_RESET),   "FE_THRESHOLD");
+    expect_register({PART_FRONTEND, FE_T0_FRACTION}, 32'(T0_FRACTION_RESET), "FE_T0_FRACTION");
+    expect_register({PART_FRONTEND, FE_EVENTS},      32'h0,                  "FE_EVENTS");
+    expect_register({PART_FRONTEND, FE_DROPPED},     32'h0,                  "FE_DROPPED");
+    expect_register({PART_FRONTEND, FE_SEARCHES},    32'h0,                  "FE_SEARCHES");
+    expect_register({PART_FRONTEND, FE_LEVEL},       32'h0,                  "FE_LEVEL");
+
+    for (int e = 0; e < 4; e++) begin
+      for (int k = 0; k < 24; k++)
+        expect_register(engine_address(e, 8'(ENG_WEIGHT0 + k)), WEIGHT_RESET, "ENG_WEIGHT");
+      expect_register(engine_address(e, ENG_DONE),        32'h0, "ENG_DONE");
+      expect_register(engine_address(e, ENG_FILL_ERRORS), 32'h0, "ENG_FILL_ERRORS");
+      expect_register(engine_address(e, ENG_DROPPED),     32'h0, "ENG_DROPPED");
+      expect_register(engine_address(e, ENG_STATUS),      32'h0, "ENG_STATUS");
+    end
+
+    // Read and write
+    value = $urandom;
+    write_register({PART_TOP, TOP_SCRATCH}, value);
+    expect_register({PART_TOP, TOP_SCRATCH}, value, "TOP_SCRATCH");
+    write_register({PART_TOP, TOP_SCRATCH}, ~value);
+    expect_register({PART_TOP, TOP_SCRATCH}, ~value, "TOP_SCRATCH");
+
+    write_register({PART_FRONTEND, FE_THRESHOLD}, 32'h0000_1234);
+    expect_register({PART_FRONTEND, FE_THRESHOLD}, 32'h0000_1234, "FE_THRESHOLD");
+    write_register({PART_FRONTEND, FE_T0_FRACTION}, 32'h0000_00C3);
+    expect_register({PART_FRONTEND, FE_T0_FRACTION}, 32'h0000_00C3, "FE_T0_FRACTION");
+
+    // Read-only registers keep their value
+    write_register({PART_TOP, TOP_ID}, 32'h0);
+    expect_register({PART_TOP, TOP_ID}, LOCATOR_ID, "TOP_ID after a write");
+    write_register({PART_TOP, TOP_CREDITS}, 32'h0);
+    expect_register({PART_TOP, TOP_CREDITS}, 32'h0000_AAAA, "TOP_CREDITS after a write");
+    write_register({PART_FRONTEND, FE_EVENTS}, 32'h5);
+    expect_register({PART_FRONTEND, FE_EVENTS}, 32'h0, "FE_EVENTS after a write");
+    write_register(engine_address(2, ENG_DONE), 32'h7);
+    expect_register(engine_address(2, ENG_DONE), 32'h0, "ENG_DONE after a write");
+
+    // Engine weights, one engine and broadcast
+    write_register(engine_address(1, 8'(ENG_WEIGHT0 + 3)), 32'h0F0F_A5A5);
+    for (int e = 0; e < 4; e++)
+      expect_register(engine_address(e, 8'(ENG_WEIGHT0 + 3)), e == 1 ? 32'h0F0F_A5A5 : WEIGHT_RESET, "ENG_WEIGHT3");
+    write_register({PART_BROADCAST, 8'(ENG_WEIGHT0 + 23)}, 32'h8765_4321);
+    for (int e = 0; e < 4; e++)
+      expect_register(engine_address(e, 8'(ENG_WEIGHT0 + 23)), 32'h8765_4321, "ENG_WEIGHT23");
+    expect_register({PART_BROADCAST, 8'(ENG_WEIGHT0 + 23)}, 32'h0, "broadcast read");
+
+    // Unmapped addresses
+    expect_register({PART_TOP, 8'h05},         32'h0, "unmapped top register");
+    expect_register({PART_FRONTEND, 8'h06},    32'h0, "unmapped front-end register");
+    expect_register(engine_address(3, 8'h18), 32'h0, "unmapped engine register");
+    write_register(16'h0700, 32'hFFFF_FFFF);
+    expect_register(16'h0700, 32'h0, "unmapped partition");
+    expect_register(16'hFF01, 32'h0, "unmapped partition");
+
+    // Reads that change partition at every access
+    for (int k = 0; k < 4; k++) begin
+      expect_register({PART_FRONTEND, FE_THRESHOLD},   32'h0000_1234, "FE_THRESHOLD");
+      expect_register({PART_TOP, TOP_ID},              LOCATOR_ID,    "TOP_ID");
+      expect_register({PART_FRONTEND, FE_T0_FRACTION}, 32'h0000_00C3, "FE_T0_FRACTION");
+      expect_register(engine_address(k, ENG_STATUS),   32'h0,         "ENG_STATUS");
+      expect_register({PART_FRONTEND, FE_LEVEL},       32'h0,         "FE_LEVEL");
+      expect_register(engine_address(k, 8'(ENG_WEIGHT0 + 3)), k == 1 ? 32'h0F0F_A5A5 : WEIGHT_RESET, "ENG_WEIGHT3");
+    end
+
+    // Back to back, with the top register and a far engine in turn
+    for (int k = 0; k < 8; k++) begin
+      value = $urandom;
+      write_register({PART_TOP, TOP_SCRATCH}, value);
+      write_register(engine_address(k % 4, 8'(ENG_WEIGHT0 + k)), ~value);
+      expect_register({PART_TOP, TOP_SCRATCH}, value, "TOP_SCRATCH");
+      expect_register(engine_address(k % 4, 8'(ENG_WEIGHT0 + k)), ~value, "ENG_WEIGHT");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset in traffic
+  // --------------------------------------------------------------------------
+
+  // The basis memory goes on with its fills across the reset. The first
+  // register access and the first event beat follow in the first cycle after
+  // it, and every event is sent again.
+  task automatic reset_in_traffic(bit behind, int events);
+    fork
+      wait (u_basis.trigger_fired);
+      core_cycles(search_budget(events));
+    join_any
+    if (!u_basis.trigger_fired) begin
+      fail(behind ? "no coarse request waited behind a fine fill" : "no fine fill reached beat 100");
+      return;
+    end
+
+    core_reset(CORE_RESET_MIN);
+    expect_register({PART_TOP, TOP_ID}, LOCATOR_ID, "TOP_ID after the core reset");
+  endtask
+
+  task automatic test_core_reset();
+    int events;
+    int mixed;
+
+    if (!$value$plusargs("events=%d", events))
+      events = 10;
+    load_case(case_name);
+    u_link.idle_percent        = 10;
+    u_results.ready_percent    = 80;
+    u_basis.ready_drop_percent = 10;
+
+    // Slow fills, so that a coarse request comes to wait behind a fine fill
+    u_basis.idle_percent       = 40;
+
+    scramble(300);
+    judging = 1'b1;
+    both_resets(CORE_RESET_MIN, REG_RESET_MIN);
+    expect_register({PART_TOP, TOP_ID}, LOCATOR_ID, "TOP_ID after both resets");
+    apply_config();
+    queue_events(0, events);
+
+    u_basis.arm_trigger(1'b0);
+    reset_in_traffic(1'b0, events);
+    u_basis.arm_trigger(1'b1);
+    reset_in_traffic(1'b1, events);
+
+    // A third reset at a random cycle of the searches
+    core_cycles(FILL_QUIET_CYCLES + 500 + $urandom % 3000);
+    @(posedge clk);
+    core_reset(CORE_RESET_MIN);
+    expect_register({PART_TOP, TOP_ID}, LOCATOR_ID, "TOP_ID after the core reset");
+
+    // Requests held for long enough that every engine waits on its fills
+    mixed = 0;
+    for (int stall = 0; stall < 3; stall++) begin
+      wait (u_results.accepted_since_restart >= 2 + 5 * stall);
+      u_basis.stall_requests(2000);
+      core_cycles(ROUND_TRIP + 1);
+      $display("requests after stall %0d: %0d fine, %0d coarse", stall, u_basis.burst_fine,
+               u_basis.burst_coarse_count);
+      if (u_basis.burst_fine > 0 && u_basis.burst_coarse_count > 0)
+        mixed++;
+    end
+    if (mixed == 0)
+      fail("no stall left fine and coarse requests waiting together");
+
+    wait_results(search_budget(u_results.expected_count));
+    check_counters(events, 0, 1'b1);
+    check_engine_errors(0);
+    for (int e = 0; e < 4; e++) begin
+      $display("engine %0d: %0d stale beats after the reset, %0d at its edge", e,
+               u_basis.stale_sure[e], u_basis.stale_edge[e]);
+      check_dropped(e, u_basis.stale_sure[e], u_basis.stale_sure[e] + u_basis.stale_edge[e]);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fill faults
+  // --------------------------------------------------------------------------
+
+  task automatic test_fill_errors();
+    int          events;
+    int          matched;
+    bit          used [0:63];
+    logic [31:0] credits;
+
+    load_case(case_name);
+    if (!$value$plusargs("events=%d", events))
+      events = u_link.file_event_count;
+    u_link.idle_percent        = 5;
+    u_results.ready_percent    = 0;
+    u_basis.ready_drop_percent = 25;
+    u_basis.idle_percent       = 10;
+
+    u_basis.plan_fault(1'b0, 2, FAULT_SHORT);
+    u_basis.plan_fault(1'b1, 1, FAULT_SHORT);
+    u_basis.plan_fault(1'b1, 4, FAULT_LONG);
+    u_basis.arm_stray(1);
+
+    start_up();
+    apply_config();
+    queue_events(0, events);
+
+    // Results held back until every event is in and the engines have filled
+    // their result queues, so that the trace queues and credits run low.
+    while (!u_link.finished())
+      core_cycles(64);
+    core_cycles(8000);
+    read_register({PART_TOP, TOP_CREDITS}, credits);
+    $display("credits with the results held back: %08h", credits);
+    u_results.ready_percent = 80;
+    wait_results(search_budget(u_results.expected_count));
+
+    if (u_basis.fault_count != 3)
+      fail($sformatf("%0d fills were faulted, the test needs 3", u_basis.fault_count));
+    if (u_basis.stray_beats[1] != STRAY_BEATS)
+      fail($sformatf("the fill with no request sent %0d beats", u_basis.stray_beats[1]));
+
+    // Each faulted fill ends exactly one search with FILL_ERROR.
+    for (int f = 0; f < 64; f++)
+      used[f] = 1'b0;
+    matched = 0;
+    for (int r = 0; r < u_results.fill_errors_seen; r++) begin
+      for (int f = 0; f < u_basis.fault_count; f++) begin
+        if (!used[f] && u_basis.fault_type[f] == u_results.fill_error_type[r]
+            && u_basis.fault_segment[f] == u_results.fill_error_segment[r]) begin
+          used[f] = 1'b1;
+          matched++;
+          break;
+        end
+      end
+    end
+    if (matched != u_results.fill_errors_seen || matched != u_basis.fault_count)
+      fail($sformatf("%0d FILL_ERROR results for %0d faulted fills", u_results.fill_errors_seen,
+                     u_basis.fault_count));
+
+    check_counters(events_queued, 0, 1'b0);
+    check_engine_errors(u_basis.fault_count);
+    for (int e = 0; e < 4; e++)
+      check_dropped(e, u_basis.stray_beats[e], u_basis.stray_beats[e]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register reset and resets in each cycle of a transfer
+  // --------------------------------------------------------------------------
+
+  bit poll_stop;
+  int poll_reads;
+
+  // Reads TOP_SCRATCH until told to stop. An access that a register reset
+  // abandons is followed by the next one in the first cycle after it.
+  task automatic poll_scratch(logic [31:0] value);
+    logic [31:0] data;
+    bit          done;
+
+    while (!poll_stop) begin
+      u_registers.access(1'b0, {PART_TOP, TOP_SCRATCH}, 32'h0, data, done);
+      if (done) begin
+        poll_reads++;
+        if (data !== value)
+          fail($sformatf("TOP_SCRATCH reads %08h in traffic, expected %08h", data, value));
+      end
+    end
+  endtask
+
+  // Register-clock cycles from raising reg_req to reg_ack falling again.
+  task automatic measure_transfer(output int length);
+    logic [31:0] data;
+    bit          done;
+    real         start;
+
+    fork
+      u_registers.access(1'b0, {PART_TOP, TOP_ID}, 32'h0, data, done);
+      begin
+        @(posedge reg_req);
+        start = $realtime;
+        @(negedge reg_ack);
+        length = int'(($realtime - start) / REG_PERIOD + 0.5);
+      end
+    join
+  endtask
+
+  task automatic reset_in_transfer(int kind, int offset, logic [31:0] previous, logic [31:0] value);
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit          done;
+
+    fork
+      u_registers.access(1'b1, {PART_TOP, TOP_SCRATCH}, value, unused, done);
+      begin
+        @(posedge reg_req);
+        repeat (offset) @(posedge reg_clk);
+        #(REG_PERIOD / 4.0);
+        case (kind)
+          0: begin
+            rst_n = 1'b0;
+            #(CORE_RESET_MIN * clk_period);
+            rst_n = 1'b1;
+          end
+          1: begin
+            reg_rst_n = 1'b0;
+            #(REG_RESET_MIN * REG_PERIOD);
+            reg_rst_n = 1'b1;
+          end
+          default: begin
+            rst_n     = 1'b0;
+            reg_rst_n = 1'b0;
+            #(REG_RESET_MIN * REG_PERIOD);
+            reg_rst_n = 1'b1;
+            #(CORE_RESET_MIN * clk_period - REG_RESET_MIN * REG_PERIOD);
+            rst_n = 1'b1;
+          end
+        endcase
+      end
+    join
+
+    // A core reset clears TOP_SCRATCH and a register reset may abandon the
+    // write, so only the outcomes that one of them allows are accepted.
+    read_register({PART_TOP, TOP_SCRATCH}, data);
+    if (kind == 1 && !(data === value || (!done && data === previous)))
+      fail($sformatf("register reset in cycle %0d: TOP_SCRATCH %08h, written %08h", offset, data, value));
+    if (kind != 1 && !(data === value || data === 32'h0))
+      fail($sformatf("reset kind %0d in cycle %0d: TOP_SCRATCH %08h, written %08h", kind, offset, data, value));
+    expect_register({PART_TOP, TOP_ID}, LOCATOR_ID, "TOP_ID after a reset in a transfer");
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] value;
+    int          length;
+
+    load_case(case_name);
+    u_link.idle_percent        = 10;
+    u_results.ready_percent    = 80;
+    u_basis.ready_drop_percent = 10;
+    u_basis.idle_percent       = 5;
+
+    scramble(300);
+    judging = 1'b1;
+    register_reset(REG_RESET_MIN);
+    @(posedge clk);
+    core_reset(CORE_RESET_MIN);
+    expect_register({PART_TOP, TOP_ID}, LOCATOR_ID, "TOP_ID after the resets one by one");
+    apply_config();
+
+    // Register reset alone in traffic, which must leave every search intact
+    value = $urandom;
+    write_register({PART_TOP, TOP_SCRATCH}, value);
+    queue_events(0, u_link.file_event_count);
+    poll_stop  = 1'b0;
+    poll_reads = 0;
+    fork
+      poll_scratch(value);
+      begin
+        wait (u_results.accepted > 0);
+        register_reset(REG_RESET_MIN);
+        core_cycles(2000);
+        poll_stop = 1'b1;
+      end
+    join
+    if (u_registers.abandoned == 0)
+      fail("the register reset met no access");
+    $display("register reset in traffic: %0d reads, %0d abandoned", poll_reads, u_registers.abandoned);
+    wait_results(search_budget(u_results.expected_count));
+    check_counters(events_queued, 0, 1'b1);
+    expect_register({PART_TOP, TOP_SCRATCH}, value, "TOP_SCRATCH after the register reset");
+
+    // Each kind of reset at minimum length in each cycle of a transfer
+    measure_transfer(length);
+    $display("a register transfer takes %0d reg_clk cycles", length);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset <= length; offset++) begin
+        logic [31:0] previous;
+
+        previous = $urandom;
+        write_register({PART_TOP, TOP_SCRATCH}, previous);
+        reset_in_transfer(kind, offset, previous, $urandom);
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset during the acknowledge crossing of a read
+  // --------------------------------------------------------------------------
+
+  localparam logic [31:0] FRACTION_TEST = 32'h0000_005A;
+
+  task automatic test_read_crossing();
+    logic [31:0] data;
+    bit          done;
+    real         request_time;
+    real         ack_time;
+    int          first;
+    int          last;
+    int          reads;
+
+    scramble(300);
+    judging = 1'b1;
+    @(posedge clk);
+    core_reset(CORE_RESET_MIN);
+    register_reset(REG_RESET_MIN);
+    expect_register({PART_TOP, TOP_ID}, LOCATOR_ID, "TOP_ID after the resets one by one");
+
+    // Time of a plain read, from reg_req to reg_ack
+    fork
+      u_registers.access(1'b0, {PART_TOP, TOP_ID}, 32'h0, data, done);
+      begin
+        @(posedge reg_req);
+        request_time = $realtime;
+        @(posedge reg_ack);
+        ack_time = $realtime;
+      end
+    join
+    first = int'((ack_time - request_time - 4.0 * REG_PERIOD) / clk_period);
+    last  = int'((ack_time - request_time) / clk_period) + 2;
+    if (first < 0)
+      first = 0;
+    $display("read acknowledged %0.1f ns after the request; core reset at cycles %0d to %0d",
+             ack_time - request_time, first, last);
+
+    reads = 0;
+    for (int offset = first; offset <= last; offset++) begin
+      logic [15:0] addr;
+
+      addr = offset % 2 == 0 ? {PART_TOP, TOP_ID} : {PART_FRONTEND, FE_T0_FRACTION};
+      write_register({PART_FRONTEND, FE_T0_FRACTION}, FRACTION_TEST);
+
+      fork
+        u_registers.access(1'b0, addr, 32'h0, data, done);
+        begin
+          @(posedge reg_req);
+          repeat (offset) @(posedge clk);
+          #(clk_period / 4.0);
+          rst_n = 1'b0;
+          #(CORE_RESET_MIN * clk_period);
+          rst_n = 1'b1;
+        end
+      join
+
+      if (!done) begin
+        fail($sformatf("read with a core reset at cycle %0d not completed", offset));
+      end else begin
+        reads++;
+        if (offset % 2 == 0 && data !== LOCATOR_ID)
+          fail($sformatf("core reset at cycle %0d: TOP_ID read %08h", offset, data));
+        if (offset % 2 == 1 && data !== FRACTION_TEST && data !== 32'(T0_FRACTION_RESET))
+          fail($sformatf("core reset at cycle %0d: FE_T0_FRACTION read %08h", offset, data));
+      end
+      expect_register({PART_TOP, TOP_ID}, LOCATOR_ID, "TOP_ID after the reset");
+    end
+    $display("%0d reads checked across a core reset", reads);
+  endtask
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  string test_name;
+  int    seed;
+
+  initial begin
+    rst_n         = 1'b1;
+    reg_rst_n     = 1'b1;
+    events_queued = 0;
+    config_count  = 0;
+    poll_stop     = 1'b0;
+    poll_reads    = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
+    if (!$value$plusargs("cases=%s", case_directory))
+      case_directory = "tests/cases";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("test %s, clk period %0.3f ns", test_name, clk_period);
+
+    #(REG_PERIOD);
+    case (test_name)
+      "workload":      test_workload();
+      "basic":         run_case(case_name, 20, 70, 30, 10);
+      "twohit":        run_case(case_name, 5, 50, 0, 5);
+      "lowenergy":     run_case(case_name, 10, 90, 10, 0);
+      "edges":         run_case(case_name, 0, 60, 50, 20);
+      "weights":       run_case(case_name, 10, 80, 20, 10);
+      "malformed":     test_malformed();
+      "registers":     test_registers();
+      "core_reset":    test_core_reset();
+      "fill_errors":   test_fill_errors();
+      "reg_reset":     test_reg_reset();
+      "read_crossing": test_read_crossing();
+      default:         fail($sformatf("no test named %s", test_name));
+    endcase
+
+    core_cycles(100);
+    finish_run();
+  end
+
+endmodule
