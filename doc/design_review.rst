@@ -1,0 +1,178 @@
+.. ===========================================================================
+.. design_review.rst : design review findings and their coverage
+.. ===========================================================================
+
+=============================================
+PSA interaction locator: design review table
+=============================================
+
+1 Plan review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+each working concrete cases through it. Every finding below was fixed in the
+plan. The table gives the failing case, its severity, the fix, and the test
+or run that covers it.
+
+.. list-table:: Findings of the plan review
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Counting every register from the last coarse partial sum to the
+       request port gave 12 cycles, and 16 when a fine request waited behind
+       its own engine's coarse request while the other engines held two
+       requests each. The limit is 10.
+     - serious
+     - Compare writes straight into a minimum register holding the request
+       fields, one spine stage, one request register per bank per engine,
+       fine requests ahead of coarse ones. Recount in the specification,
+       section 9.
+     - Directed test ``tests/latency/psa_latency_tb.sv``, 175 collision
+       patterns of the four engines with a coarse request waiting. The worst
+       latency is 10 cycles.
+   * - R2
+     - Between ``u_engine2`` and ``u_engine3`` about 640 wires met about 630
+       tracks in a 14 um spine.
+     - serious
+     - Results merged along the spine, one search bus each side, spine
+       20 um, worst cut about 410 wires.
+     - Global route of the top with the partition abstracts, M2, M4 and M6
+       overflow over the spine (first full pass, not run yet).
+   * - R3
+     - The fill ports had no top cell within 246 um, and a detour cost about
+       150 ps of the 285 ps budget.
+     - serious
+     - A 5 um top strip along the north edge holds the port buffers.
+     - Top floorplan ``flow/`` and flat timing of the worst fill-port path
+       (flat timing not run yet).
+   * - R4
+     - A fill still in flight across a core reset was taken as the next
+       fill, and every later fill landed one request late.
+     - serious
+     - Every beat carries bank, phase and sequence number; beats that match
+       no outstanding request are dropped; a wrong beat count ends the
+       search with an error status.
+     - Testbench runs ``+test=core_reset`` (reset at beat 100 of a fine
+       fill) and ``+test=fill_errors`` (short, long and unrequested fills).
+       Both pass.
+   * - R5
+     - With 150 in the segment and 1,180 in a neighbour the core reached 8.9
+       and wrapped in a 12-bit residual.
+     - serious
+     - Normalized samples and residuals saturate, as the specification,
+       sections 4.4 and 6.4, states.
+     - Testbench run ``+test=lowenergy`` against the reference model.
+       Passes.
+   * - R6
+     - A core reset cleared the read data while the acknowledge was
+       crossing.
+     - serious
+     - The core's read-data register has no reset, ``reg_rdata`` is loaded
+       in the register domain, an interrupted access is performed after the
+       reset.
+     - Testbench run ``+test=read_crossing``, ``rst_n`` in each core cycle
+       of a read's acknowledge crossing. Passes.
+   * - R7
+     - At 12 lanes a search takes 2,800 cycles on each engine, exactly the
+       demand.
+     - serious
+     - Lanes chosen among 16, 24 and 32; 12 is not used.
+     - Synthesis at 32, 24 and 16 lanes (36,286, 32,057 and 26,140 cells),
+       and ``+test=workload``, which gives 255 cycles a search.
+   * - R8
+     - Two columns of four event-queue macros were 336 um tall against a
+       246 um outline.
+     - serious
+     - Four macros along the north edge and four along the south edge.
+     - Front-end floorplan script with its macro placement.
+   * - R9
+     - Locking the SRAM power figure in ``power.macro_mw`` would count it
+       twice, and the top's grid carries the whole block's current.
+     - moderate
+     - SRAM power from the Liberty, raised to the specification's figure
+       where lower; IR drop split 1.0% per partition and 1.5% in the top.
+     - Sign-off ``power`` and ``ir`` at each level (first full pass).
+   * - R10
+     - With ``cells`` at twice the estimate, sign-off would accept 165,000
+       cells in an engine, which this machine cannot sign off.
+     - moderate
+     - ``cells`` set so that 1.5 times it equals twice the estimate.
+     - Sign-off's size check on each level's first synthesis.
+   * - R11
+     - Registers cleared asynchronously cannot join a scan chain.
+     - moderate
+     - Only reset synchronizer stages clear asynchronously and stay off the
+       chains.
+     - Scan stitching script and the scan shift simulation (first full
+       pass).
+
+2 Second review
+===============
+
+A second reading of the plan and the requirements found the cases below
+before the RTL was written. Each was settled in the specification and the
+reference model.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The core trace scaled by the hit segment's energy settles at 2.0 in
+       a two-hit event, against a core basis of 1.0, so a wrong grid point
+       scores better than the true one in the normal case.
+     - serious
+     - The core trace is scaled by the reciprocal of the core energy
+       (specification, section 4.4).
+     - Testbench run ``+test=twohit`` and the reference model's own test
+       of it. Both pass.
+   * - S2
+     - A short core reset cleared the sequence numbers while a coarse fill
+       waited in the basis memory, so the old fill matched the first new
+       request for the same bank.
+     - serious
+     - After a core reset an engine sends no request for 4,096 cycles, and
+       the basis memory ends every fill within 4,000 cycles of its request
+       (specification, sections 6.6 and 7.2).
+     - Testbench run ``+test=core_reset``, with a core reset while a coarse
+       request waits behind a fine fill. Passes.
+   * - S3
+     - At 32 lanes the compute reads the single-port trace queue every
+       cycle, so a search arriving during a phase has no write cycle.
+     - serious
+     - One row buffer, whose write takes priority over the read, and an
+       empty cycle down the lanes (specification, section 6.1).
+     - Testbench run ``+test=workload``, in which searches arrive during
+       compute phases, and the engine's unit test of the row-write stall.
+   * - S4
+     - A core reset counted only from the synchronizer and pipeline let the
+       core restart an acknowledged write after the master had changed
+       address and data.
+     - serious
+     - Minimum ``rst_n`` of 128 cycles, covering the acknowledge's return;
+       the master drops ``reg_req`` on the edge where it sees ``reg_ack``
+       (specification, sections 2.3 and 8.3).
+     - Testbench run ``+test=reg_reset``, with each reset at minimum length
+       in each ``reg_clk`` cycle of a write. Passes.
+   * - S5
+     - Port handshakes gated by an asynchronously cleared synchronizer fell
+       between clock edges, in the setup window of the basis-memory
+       controller and the link receiver.
+     - serious
+     - Two plain stages after the reset synchronizer, so the internal reset
+       asserts on a clock edge (specification, section 2.3).
+     - Testbench check, in every run of ``tb/psa_tb.sv``, that core and
+       register outputs move only at their own clock edges, also when a
+       reset falls between edges. It fails on a copy of the reset
+       synchronizer whose output is taken from the cleared stage.
