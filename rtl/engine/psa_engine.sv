@@ -49,6 +49,7 @@ module psa_engine
   localparam int ROW_WIDTH     = BANK_MACROS * WORD_WIDTH;
 
   logic reset;
+  logic port_reset;
 
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
@@ -58,10 +59,13 @@ module psa_engine
   // --------------------------------------------------------------------------
 
   psa_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (reset)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .release_in_n (1'b1),
+    .release_n    (),
+    .port_reset   (port_reset),
+    .reset        (reset)
   );
 
   // --------------------------------------------------------------------------
@@ -284,6 +288,7 @@ module psa_engine
   psa_engine_control u_control (
     .clk              (clk),
     .reset            (reset),
+    .port_reset       (port_reset),
     .wait_valid       (wait_valid),
     .wait_entry       (wait_entry),
     .wait_take        (wait_take),

@@ -15,8 +15,8 @@ module psa_engine_adder_tree
   output logic [OUTPUT_WIDTH-1:0]   sum
 );
 
-  localparam int RADIX  = 4;
-  localparam int LEVELS = ($clog2(INPUTS) + 1) / 2;
+  localparam int RADIX  = 2;
+  localparam int LEVELS = $clog2(INPUTS);
 
   function automatic int node_count(int level);
     int count;
@@ -28,14 +28,14 @@ module psa_engine_adder_tree
 
   function automatic int node_width(int level);
     int growth;
-    growth = 2 * level;
+    growth = level;
     if (growth > $clog2(INPUTS))
       growth = $clog2(INPUTS);
     return INPUT_WIDTH + growth;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Levels of four-input adders, one register stage each
+  // Levels of two-input adders, one register stage each
   // --------------------------------------------------------------------------
 
   for (genvar l = 0; l <= LEVELS; l++) begin : level
@@ -65,7 +65,7 @@ module psa_engine_adder_tree
         end
 
         always_ff @(posedge clk) begin
-          node[j] <= child[0] + child[1] + child[2] + child[3];
+          node[j] <= child[0] + child[1];
         end
       end
     end

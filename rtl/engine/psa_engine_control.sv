@@ -11,6 +11,7 @@ module psa_engine_control
 (
   input  logic                                         clk,
   input  logic                                         reset,
+  input  logic                                         port_reset,
 
   // Trace queue
   input  logic                                         wait_valid,
@@ -95,6 +96,7 @@ module psa_engine_control
   logic [1:0]                take;
   logic [1:0]                fine_request;
   logic [1:0]                coarse_request;
+  logic [1:0]                coarse_waiting;
   logic [1:0]                ready;
   logic [1:0]                coarse_end;
   logic [1:0]                fine_end;
@@ -138,14 +140,25 @@ module psa_engine_control
   // Quiet period after reset
   // --------------------------------------------------------------------------
 
+  logic quiet_done_q;
+
   always_ff @(posedge clk) begin
     if (reset)
       quiet_q <= '0;
-    else if (!quiet_q[QUIET_WIDTH-1])
+    else if (!quiet_done_q)
       quiet_q <= quiet_q + 1'b1;
   end
 
-  assign quiet_done = quiet_q[QUIET_WIDTH-1];
+  // The end of the count is decoded a cycle ahead into a flag of its own,
+  // which rises together with the counter's top bit.
+  always_ff @(posedge clk) begin
+    if (reset)
+      quiet_done_q <= 1'b0;
+    else if (quiet_q == QUIET_WIDTH'(FILL_QUIET_CYCLES - 1))
+      quiet_done_q <= 1'b1;
+  end
+
+  assign quiet_done = quiet_done_q;
 
   // --------------------------------------------------------------------------
   // Phase end, aligned with the compare of the last point
@@ -178,12 +191,15 @@ module psa_engine_control
 
   // A fine request goes ahead of any coarse one, which keeps the engine's
   // share of the fine-request latency at a fixed four cycles.
-  assign coarse_request[0] = quiet_done && !(|fine_request) && state_q[0] == SLOT_COARSE_REQUEST;
-  assign coarse_request[1] = quiet_done && !(|fine_request) && state_q[1] == SLOT_COARSE_REQUEST && !coarse_request[0];
+  assign coarse_waiting[0] = state_q[0] == SLOT_COARSE_REQUEST;
+  assign coarse_waiting[1] = state_q[1] == SLOT_COARSE_REQUEST && !coarse_waiting[0];
+  assign coarse_request    = quiet_done && !(|fine_request) ? coarse_waiting : 2'b00;
 
+  // The bank is chosen without the quiet flag, which only gates the issue,
+  // to keep the quiet counter off the header lookup of the request.
   assign issue_valid    = |fine_request || |coarse_request;
   assign issue_phase    = |fine_request;
-  assign issue_bank     = issue_phase ? fine_request[1] : coarse_request[1];
+  assign issue_bank     = issue_phase ? fine_request[1] : coarse_waiting[1];
   assign issue_sequence = sequence_q[issue_bank];
 
   // --------------------------------------------------------------------------
@@ -362,13 +378,18 @@ module psa_engine_control
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || port_reset)
       request_valid_q <= 1'b0;
+    else
+      request_valid_q <= issue_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       request_data_q  <= '0;
       for (int b = 0; b < 2; b++)
         sequence_q[b] <= '0;
     end else begin
-      request_valid_q <= issue_valid;
       if (issue_valid) begin
         request_data_q         <= request_data;
         sequence_q[issue_bank] <= sequence_q[issue_bank] + 1'b1;
@@ -376,7 +397,7 @@ module psa_engine_control
     end
   end
 
-  assign basis_req_valid = request_valid_q && !reset;
+  assign basis_req_valid = request_valid_q;
   assign basis_req_data  = {2'b00, request_data_q};
 
   // --------------------------------------------------------------------------
@@ -403,19 +424,28 @@ module psa_engine_control
 
   logic credit_q;
 
+  // Handshake registers clear from the port reset as well, so they are low
+  // whenever the internal reset is and drive their ports with no gate after.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || port_reset) begin
       result_valid_q <= 1'b0;
-      result_upper_q <= '0;
-      result_flags_q <= '0;
-      result_slot_q  <= 1'b0;
       credit_q       <= 1'b0;
     end else begin
       credit_q <= result_taken;
       if (result_taken)
         result_valid_q <= 1'b0;
-      if (result_load) begin
+      if (result_load)
         result_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_upper_q <= '0;
+      result_flags_q <= '0;
+      result_slot_q  <= 1'b0;
+    end else begin
+      if (result_load) begin
         result_upper_q <= result_upper;
         result_flags_q <= result_header[HDR_FLAGS_LSB-HEADER_BASE +: 4];
         result_slot_q  <= result_slot;
@@ -423,9 +453,9 @@ module psa_engine_control
     end
   end
 
-  assign result_valid  = result_valid_q && !reset;
+  assign result_valid  = result_valid_q;
   assign result_data   = {result_upper_q, 2'b00, result_flags_q, RES_FLAGS_LSB'(0)};
-  assign search_credit = credit_q && !reset;
+  assign search_credit = credit_q;
   assign free_valid    = result_taken;
   assign free_entry    = entry_q[result_slot_q];
   assign done_event    = result_taken;

@@ -50,8 +50,8 @@ module psa_engine_datapath
   localparam int BASIS_SELECT  = (BASIS_PERIOD > 1) ? $clog2(BASIS_PERIOD) : 1;
   localparam bit KEEP_PREVIOUS = (TRACE_ROW_SAMPLES % LANES) != 0;
   localparam int WINDOW        = 2 * TRACE_ROW_SAMPLES;
-  localparam int LANE_STAGES   = 3;
-  localparam int TREE_LEVELS   = ($clog2(LANES) + 1) / 2;
+  localparam int LANE_STAGES   = 4;
+  localparam int TREE_LEVELS   = $clog2(LANES);
   localparam int DEPTH         = LANE_STAGES + TREE_LEVELS;
   localparam int SUM_WIDTH     = WEIGHTED_WIDTH + $clog2(LANES);
   localparam int FIELDS_WIDTH  = 3 * COORD_WIDTH + 1;

@@ -32,6 +32,7 @@ module psa_frontend
 );
 
   logic                                     reset;
+  logic                                     port_reset;
 
   logic [FRONTEND_CHAINS:0]                 unused_scan;
 
@@ -94,10 +95,13 @@ module psa_frontend
   // --------------------------------------------------------------------------
 
   psa_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (reset)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .release_in_n (1'b1),
+    .release_n    (),
+    .port_reset   (port_reset),
+    .reset        (reset)
   );
 
   // Chains are stitched after placement, so the ports stay open here.
@@ -111,6 +115,7 @@ module psa_frontend
   psa_frontend_input u_input (
     .clk             (clk),
     .reset           (reset),
+    .port_reset      (port_reset),
     .event_valid     (event_valid),
     .event_ready     (event_ready),
     .event_data      (event_data),
@@ -228,6 +233,7 @@ module psa_frontend
   psa_frontend_output u_output (
     .clk            (clk),
     .reset          (reset),
+    .port_reset     (port_reset),
     .push_valid     (beat_valid || header_push),
     .push_data      (header_push ? header_data : beat_data),
     .push_end       (beat_valid && beat_end),

@@ -99,6 +99,10 @@ module psa_frontend_control
   logic                        sample_valid_q;
   logic [4:0]                  sample_index_q;
   logic [RAW_WIDTH-1:0]        sample_q;
+  logic                        compare_valid_q;
+  logic [4:0]                  compare_index_q;
+  logic [RAW_WIDTH-1:0]        compare_sample_q;
+  logic                        reached_q;
   logic [RAW_WIDTH-1:0]        previous_q;
   logic signed [16:0]          numerator;
   logic signed [15:0]          denominator;
@@ -182,8 +186,9 @@ module psa_frontend_control
 
   assign level = product_q[23:8];
 
-  // The core samples are read one a cycle into sample_q and compared a
-  // cycle later, so the buffer select and the compare sit in two stages.
+  // The core samples are read one a cycle into sample_q, compared in the
+  // next stage and acted on in the one after, so the buffer select, the
+  // compare and the load of the divider operands sit in three stages.
   assign scan_index = scan_q;
 
   always_ff @(posedge clk) begin
@@ -193,10 +198,16 @@ module psa_frontend_control
 
   assign reached = $signed({{4{sample_q[RAW_WIDTH-1]}}, sample_q}) >= $signed({2'b00, level});
 
+  always_ff @(posedge clk) begin
+    compare_sample_q <= sample_q;
+    compare_index_q  <= sample_index_q;
+    reached_q        <= reached;
+  end
+
   // Both differences are positive once the level is reached, because
   // previous < L <= sample.
   assign numerator   = $signed({1'b0, level}) - $signed({{3{previous_q[RAW_WIDTH-1]}}, previous_q});
-  assign denominator = $signed({{2{sample_q[RAW_WIDTH-1]}}, sample_q})
+  assign denominator = $signed({{2{compare_sample_q[RAW_WIDTH-1]}}, compare_sample_q})
                      - $signed({{2{previous_q[RAW_WIDTH-1]}}, previous_q});
 
   // --------------------------------------------------------------------------
@@ -395,30 +406,32 @@ module psa_frontend_control
 
         CORE_READ: begin
           if (fetch_done) begin
-            scan_q         <= '0;
-            sample_valid_q <= 1'b0;
-            state_q        <= SCAN;
+            scan_q          <= '0;
+            sample_valid_q  <= 1'b0;
+            compare_valid_q <= 1'b0;
+            state_q         <= SCAN;
           end
         end
 
         SCAN: begin
-          scan_q         <= scan_q + 1'b1;
-          sample_valid_q <= 1'b1;
-          if (sample_valid_q) begin
-            if (reached) begin
+          scan_q          <= scan_q + 1'b1;
+          sample_valid_q  <= 1'b1;
+          compare_valid_q <= sample_valid_q;
+          if (compare_valid_q) begin
+            if (reached_q) begin
               no_t0_q <= 1'b0;
-              if (sample_index_q == '0) begin
+              if (compare_index_q == '0) begin
                 t0_q    <= '0;
                 state_q <= CORE_DIVIDE;
               end else begin
                 numerator_q   <= numerator;
                 denominator_q <= 16'(denominator);
-                t0_q          <= {sample_index_q - 5'd1, 4'b0000};
+                t0_q          <= {compare_index_q - 5'd1, 4'b0000};
                 state_q       <= T0_DIVIDE;
               end
             end else begin
-              previous_q <= sample_q;
-              if (sample_index_q == 5'(TRACE_LENGTH - 1)) begin
+              previous_q <= compare_sample_q;
+              if (compare_index_q == 5'(TRACE_LENGTH - 1)) begin
                 t0_q    <= NO_T0_TIME;
                 no_t0_q <= 1'b1;
                 state_q <= CORE_DIVIDE;

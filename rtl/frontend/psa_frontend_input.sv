@@ -7,6 +7,7 @@ module psa_frontend_input
 (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        port_reset,
 
   // Event stream
   input  logic                        event_valid,
@@ -61,7 +62,7 @@ module psa_frontend_input
   // Framing
   // --------------------------------------------------------------------------
 
-  assign event_ready = ready_q && !reset;
+  assign event_ready = ready_q;
   assign accept      = event_valid && event_ready;
   assign final_beat  = beat_q == FINAL_BEAT;
   assign complete    = accept && !discarding_q && event_last && final_beat;
@@ -134,8 +135,10 @@ module psa_frontend_input
       room = room_freed;
   end
 
+  // Cleared from the port reset too, so it is low whenever the internal
+  // reset is and drives the port with no gate after it.
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || port_reset)
       ready_q <= 1'b0;
     else if (accept)
       ready_q <= !event_last || room;

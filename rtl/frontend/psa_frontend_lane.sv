@@ -34,7 +34,9 @@ module psa_frontend_lane
   logic signed [RAW_WIDTH:0]       difference_q;
   logic signed [RAW_WIDTH-1:0]     base_1_q;
   logic        [3:0]               fraction_q;
-  logic signed [STEP_WIDTH-1:0]    step_q;
+  logic signed [STEP_WIDTH-1:0]    step_low_q;
+  logic signed [STEP_WIDTH-1:0]    step_high_q;
+  logic signed [STEP_WIDTH-1:0]    step;
   logic signed [RAW_WIDTH-1:0]     base_2_q;
   logic signed [RAW_WIDTH-1:0]     aligned_q;
   logic        [RECIP_WIDTH-1:0]   reciprocal_q;
@@ -59,14 +61,21 @@ module psa_frontend_lane
     fraction_q   <= fraction;
   end
 
+  // The product with the fraction is split by fraction bit pairs, and the
+  // two halves are added in the next stage together with the base.
   always_ff @(posedge clk) begin
-    step_q   <= difference_q * $signed({1'b0, fraction_q});
-    base_2_q <= base_1_q;
+    step_low_q  <= difference_q * $signed({1'b0, fraction_q[1:0]});
+    step_high_q <= (difference_q * $signed({1'b0, fraction_q[3:2]})) <<< 2;
+    base_2_q    <= base_1_q;
   end
+
+  // The base goes into the sum scaled by 16, so one three-input add gives
+  // (step >>> 4) + base.
+  assign step = step_low_q + step_high_q + (STEP_WIDTH'(base_2_q) <<< 4);
 
   // The sum lies between a and b, so it needs no more than 14 bits.
   always_ff @(posedge clk) begin
-    aligned_q    <= RAW_WIDTH'((step_q >>> 4) + base_2_q);
+    aligned_q    <= RAW_WIDTH'(step >>> 4);
     reciprocal_q <= reciprocal;
   end
 

@@ -7,6 +7,7 @@ module psa_frontend_output
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,
 
   // Beats in, header or samples
   input  logic         push_valid,
@@ -43,9 +44,9 @@ module psa_frontend_output
 
   // Entry 0 is always the head, so the port is driven straight from flops.
   // The producer holds a credit for every beat, so a push never finds the
-  // queue full. A pop while the reset is asserted is harmless, because
-  // everything it would change is cleared in the same cycle.
-  assign trace_valid = occupied_q && !reset;
+  // queue full. The occupancy flag is cleared from the port reset as well,
+  // so it is low whenever the internal reset is.
+  assign trace_valid = occupied_q;
   assign pop         = occupied_q && trace_ready;
 
   always_comb begin
@@ -57,13 +58,17 @@ module psa_frontend_output
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      count_q    <= '0;
+    if (reset)
+      count_q <= '0;
+    else
+      count_q <= count_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || port_reset)
       occupied_q <= 1'b0;
-    end else begin
-      count_q    <= count_next;
+    else
       occupied_q <= count_next != '0;
-    end
   end
 
   always_ff @(posedge clk) begin

@@ -22,7 +22,7 @@ module psa_frontend_queue
   input  logic [TAG_WIDTH-1:0]        read_tag,
   output logic                        read_grant,
 
-  // Read return, three cycles after the grant
+  // Read return, four cycles after the grant
   output logic                        return_valid,
   output logic [TAG_WIDTH-1:0]        return_tag,
   output logic [127:0]                return_data
@@ -30,6 +30,8 @@ module psa_frontend_queue
 
   localparam int MACRO_WIDTH = $clog2(QUEUE_MACROS);
   localparam int ROW_WIDTH   = QUEUE_ADDR_WIDTH - MACRO_WIDTH;
+  localparam int GROUP_SIZE  = QUEUE_MACROS / 2;
+  localparam int GROUP_WIDTH = $clog2(GROUP_SIZE);
 
   logic [MACRO_WIDTH-1:0] write_macro;
   logic [MACRO_WIDTH-1:0] read_macro;
@@ -43,6 +45,10 @@ module psa_frontend_queue
   logic                   captured_q;
   logic [MACRO_WIDTH-1:0] captured_macro_q;
   logic [TAG_WIDTH-1:0]   captured_tag_q;
+  logic                   grouped_q;
+  logic                   grouped_half_q;
+  logic [TAG_WIDTH-1:0]   grouped_tag_q;
+  logic [127:0]           grouped_data_q [2];
   logic                   selected_q;
   logic [TAG_WIDTH-1:0]   selected_tag_q;
   logic [127:0]           selected_data_q;
@@ -91,23 +97,29 @@ module psa_frontend_queue
     if (reset) begin
       issued_q   <= 1'b0;
       captured_q <= 1'b0;
+      grouped_q  <= 1'b0;
       selected_q <= 1'b0;
     end else begin
       issued_q   <= read_grant;
       captured_q <= issued_q;
-      selected_q <= captured_q;
+      grouped_q  <= captured_q;
+      selected_q <= grouped_q;
     end
   end
 
-  // The word is selected into a register of its own, so every consumer
-  // starts from a flop and not from the far side of an 8:1 select.
+  // The word is selected in two registered steps, 4:1 within each half of
+  // the macros and then 2:1, because one 8:1 select spans the whole block.
   always_ff @(posedge clk) begin
     issued_macro_q   <= read_macro;
     issued_tag_q     <= read_tag;
     captured_macro_q <= issued_macro_q;
     captured_tag_q   <= issued_tag_q;
-    selected_tag_q   <= captured_tag_q;
-    selected_data_q  <= capture_q[captured_macro_q];
+    grouped_half_q   <= captured_macro_q[MACRO_WIDTH-1];
+    grouped_tag_q    <= captured_tag_q;
+    for (int g = 0; g < 2; g++)
+      grouped_data_q[g] <= capture_q[GROUP_SIZE*g + int'(captured_macro_q[GROUP_WIDTH-1:0])];
+    selected_tag_q   <= grouped_tag_q;
+    selected_data_q  <= grouped_data_q[grouped_half_q];
   end
 
   assign return_valid = selected_q;

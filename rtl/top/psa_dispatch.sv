@@ -7,6 +7,7 @@ module psa_dispatch
 (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       port_reset,
 
   // Searches from the front end
   input  logic                       trace_valid,
@@ -92,18 +93,25 @@ module psa_dispatch
         count_q[n] <= 4'(QUEUE_ENTRIES);
       beat_q   <= '0;
       target_q <= '0;
-      ready_q  <= 1'b0;
     end else begin
       for (int n = 0; n < ENGINES; n++)
         count_q[n] <= count_next[n];
       beat_q  <= beat_next;
-      ready_q <= (beat_next != '0) || credit_left;
       if (transfer && header)
         target_q <= choice;
     end
   end
 
-  assign trace_ready = ready_q && !reset;
+  // Cleared from the port reset as well, so it is low whenever the
+  // internal reset is and drives the port with no gate after it.
+  always_ff @(posedge clk) begin
+    if (reset || port_reset)
+      ready_q <= 1'b0;
+    else
+      ready_q <= (beat_next != '0) || credit_left;
+  end
+
+  assign trace_ready = ready_q;
 
   // ==========================================================================
   // Search bus registers

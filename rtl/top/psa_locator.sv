@@ -58,12 +58,17 @@ module psa_locator
   // ==========================================================================
 
   logic reset;
+  logic port_reset;
+  logic release_n;
 
   psa_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (reset)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .release_in_n (1'b1),
+    .release_n    (release_n),
+    .port_reset   (port_reset),
+    .reset        (reset)
   );
 
   // ==========================================================================
@@ -267,7 +272,9 @@ module psa_locator
     .ENGINE (0)
   ) u_spine0 (
     .clk                  (clk),
-    .reset                (reset),
+    .rst_n                (rst_n),
+    .test_mode            (test_mode),
+    .release_n            (release_n),
     .search_in_valid      (west_pass_valid),
     .search_in_pass_valid (1'b0),
     .search_in_data       (west_pass_data),
@@ -315,7 +322,9 @@ module psa_locator
     .ENGINE (1)
   ) u_spine1 (
     .clk                  (clk),
-    .reset                (reset),
+    .rst_n                (rst_n),
+    .test_mode            (test_mode),
+    .release_n            (release_n),
     .search_in_valid      (dispatch_valid[1]),
     .search_in_pass_valid (dispatch_valid[0]),
     .search_in_data       (west_data),
@@ -363,6 +372,7 @@ module psa_locator
   psa_dispatch u_dispatch (
     .clk          (clk),
     .reset        (reset),
+    .port_reset   (port_reset),
     .trace_valid  (trace_valid),
     .trace_ready  (trace_ready),
     .trace_data   (trace_data),
@@ -376,6 +386,7 @@ module psa_locator
   psa_request_arbiter u_requests (
     .clk             (clk),
     .reset           (reset),
+    .port_reset      (port_reset),
     .request_valid   (request_valid),
     .request_data    (request_data),
     .basis_req_valid (basis_req_valid),
@@ -387,6 +398,7 @@ module psa_locator
   psa_spine_centre u_spine_centre (
     .clk                (clk),
     .reset              (reset),
+    .port_reset         (port_reset),
     .through_valid      (link_valid[1]),
     .through_ready      (link_ready[1]),
     .through_data       (link_data[1]),
@@ -418,7 +430,9 @@ module psa_locator
     .ENGINE (2)
   ) u_spine2 (
     .clk                  (clk),
-    .reset                (reset),
+    .rst_n                (rst_n),
+    .test_mode            (test_mode),
+    .release_n            (release_n),
     .search_in_valid      (dispatch_valid[2]),
     .search_in_pass_valid (dispatch_valid[3]),
     .search_in_data       (east_data),
@@ -466,7 +480,9 @@ module psa_locator
     .ENGINE (3)
   ) u_spine3 (
     .clk                  (clk),
-    .reset                (reset),
+    .rst_n                (rst_n),
+    .test_mode            (test_mode),
+    .release_n            (release_n),
     .search_in_valid      (east_pass_valid),
     .search_in_pass_valid (1'b0),
     .search_in_data       (east_pass_data),
@@ -515,17 +531,18 @@ module psa_locator
   // ==========================================================================
 
   psa_result_queue u_result_output (
-    .clk       (clk),
-    .reset     (reset),
-    .in_valid  (link_valid[4]),
-    .in_ready  (link_ready[4]),
-    .in_data   (link_data[4]),
-    .out_valid (link_valid[5]),
-    .out_ready (result_ready),
-    .out_data  (link_data[5])
+    .clk        (clk),
+    .reset      (reset),
+    .port_reset (port_reset),
+    .in_valid   (link_valid[4]),
+    .in_ready   (link_ready[4]),
+    .in_data    (link_data[4]),
+    .out_valid  (link_valid[5]),
+    .out_ready  (result_ready),
+    .out_data   (link_data[5])
   );
 
-  assign result_valid = link_valid[5] && !reset;
+  assign result_valid = link_valid[5];
   assign result_data  = link_data[5];
   assign result_sent  = result_valid && result_ready;
 

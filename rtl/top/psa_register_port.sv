@@ -215,15 +215,19 @@ module psa_register_port
   // ==========================================================================
 
   logic        reg_reset;
+  logic        reg_port_reset;
   logic        ack_sync;
   logic        reg_ack_q;
   logic [31:0] reg_rdata_q;
 
   psa_reset_sync u_register_reset (
-    .clk       (reg_clk),
-    .rst_n     (reg_rst_n),
-    .test_mode (test_mode),
-    .reset     (reg_reset)
+    .clk          (reg_clk),
+    .rst_n        (reg_rst_n),
+    .test_mode    (test_mode),
+    .release_in_n (1'b1),
+    .release_n    (),
+    .port_reset   (reg_port_reset),
+    .reset        (reg_reset)
   );
 
   // Acknowledge crossing
@@ -236,17 +240,22 @@ module psa_register_port
 
   // Read data is stable while the core acknowledge is high
   always_ff @(posedge reg_clk) begin
-    if (reg_reset) begin
-      reg_ack_q   <= 1'b0;
+    if (reg_reset)
       reg_rdata_q <= '0;
-    end else begin
-      reg_ack_q <= ack_sync;
-      if (ack_sync && !reg_ack_q)
-        reg_rdata_q <= core_rdata_q;
-    end
+    else if (ack_sync && !reg_ack_q)
+      reg_rdata_q <= core_rdata_q;
   end
 
-  assign reg_ack   = reg_ack_q && !reg_reset;
+  // The acknowledge clears from the port reset as well, so it is low
+  // whenever the register reset is and drives the port with no gate after.
+  always_ff @(posedge reg_clk) begin
+    if (reg_reset || reg_port_reset)
+      reg_ack_q <= 1'b0;
+    else
+      reg_ack_q <= ack_sync;
+  end
+
+  assign reg_ack   = reg_ack_q;
   assign reg_rdata = reg_rdata_q;
 
 endmodule

@@ -7,6 +7,7 @@ module psa_request_arbiter
 (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       port_reset,
 
   // Requests from the spine stages, engine field 0
   input  logic [ENGINES-1:0]         request_valid,
@@ -117,7 +118,7 @@ module psa_request_arbiter
   assign load = !out_valid_q || basis_req_ready;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || port_reset)
       out_valid_q <= 1'b0;
     else if (load)
       out_valid_q <= (grant != '0);
@@ -128,8 +129,8 @@ module psa_request_arbiter
       out_data_q <= grant_data;
   end
 
-  assign basis_req_valid = out_valid_q && !reset;
+  assign basis_req_valid = out_valid_q;
   assign basis_req_data  = out_data_q;
-  assign request_sent    = out_valid_q && basis_req_ready && !reset;
+  assign request_sent    = out_valid_q && basis_req_ready;
 
 endmodule

@@ -7,6 +7,7 @@ module psa_spine_centre
 (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       port_reset,
 
   // Result chain, west to east
   input  logic                       through_valid,
@@ -49,14 +50,15 @@ module psa_spine_centre
   // ==========================================================================
 
   psa_result_queue u_relay (
-    .clk       (clk),
-    .reset     (reset),
-    .in_valid  (through_valid),
-    .in_ready  (through_ready),
-    .in_data   (through_data),
-    .out_valid (result_valid),
-    .out_ready (result_ready),
-    .out_data  (result_data)
+    .clk        (clk),
+    .reset      (reset),
+    .port_reset (port_reset),
+    .in_valid   (through_valid),
+    .in_ready   (through_ready),
+    .in_data    (through_data),
+    .out_valid  (result_valid),
+    .out_ready  (result_ready),
+    .out_data   (result_data)
   );
 
   // ==========================================================================

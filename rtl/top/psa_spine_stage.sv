@@ -9,7 +9,9 @@ module psa_spine_stage
 )
 (
   input  logic                       clk,
-  input  logic                       reset,
+  input  logic                       rst_n,
+  input  logic                       test_mode,
+  input  logic                       release_n,
 
   // Search bus, from the dispatcher side
   input  logic                       search_in_valid,
@@ -73,6 +75,27 @@ module psa_spine_stage
   localparam int SELECT    = SELECT_ENGINE0 + ENGINE;
 
   // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // The release is taken from the core synchronizer and the plain stages
+  // are repeated here, so no reset crosses the strip through logic.
+  logic reset;
+  logic port_reset;
+
+  psa_reset_sync #(
+    .LOCAL (1'b1)
+  ) u_reset_local (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .release_in_n (release_n),
+    .release_n    (),
+    .port_reset   (port_reset),
+    .reset        (reset)
+  );
+
+  // ==========================================================================
   // Search bus
   // ==========================================================================
 
@@ -80,7 +103,7 @@ module psa_spine_stage
   logic [127:0] search_data_q;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || port_reset)
       search_valid_q <= 1'b0;
     else
       search_valid_q <= search_in_valid;
@@ -90,7 +113,7 @@ module psa_spine_stage
     search_data_q <= search_in_data;
   end
 
-  assign engine_search_valid = search_valid_q && !reset;
+  assign engine_search_valid = search_valid_q;
   assign engine_search_data  = search_data_q;
   assign search_pass_data    = search_data_q;
 
@@ -177,17 +200,18 @@ module psa_spine_stage
   end
 
   psa_result_queue u_local (
-    .clk       (clk),
-    .reset     (reset),
-    .in_valid  (engine_result_valid),
-    .in_ready  (local_ready),
-    .in_data   (stamped_data),
-    .out_valid (local_valid),
-    .out_ready (local_pop),
-    .out_data  (local_data)
+    .clk        (clk),
+    .reset      (reset),
+    .port_reset (port_reset),
+    .in_valid   (engine_result_valid),
+    .in_ready   (local_ready),
+    .in_data    (stamped_data),
+    .out_valid  (local_valid),
+    .out_ready  (local_pop),
+    .out_data   (local_data)
   );
 
-  assign engine_result_ready = local_ready && !reset;
+  assign engine_result_ready = local_ready;
 
   if (WEST_END) begin : g_result_end
     assign through_ready = 1'b0;
@@ -206,14 +230,15 @@ module psa_spine_stage
     logic         take_passing;
 
     psa_result_queue u_through (
-      .clk       (clk),
-      .reset     (reset),
-      .in_valid  (through_valid),
-      .in_ready  (through_ready),
-      .in_data   (through_data),
-      .out_valid (passing_valid),
-      .out_ready (passing_pop),
-      .out_data  (passing_data)
+      .clk        (clk),
+      .reset      (reset),
+      .port_reset (port_reset),
+      .in_valid   (through_valid),
+      .in_ready   (through_ready),
+      .in_data    (through_data),
+      .out_valid  (passing_valid),
+      .out_ready  (passing_pop),
+      .out_data   (passing_data)
     );
 
     // Round robin when both wait

@@ -19,3 +19,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/psa_spine_stage.sv" -match "*'search
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/psa_spine_stage.sv" -match "*'credit_pass_in'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/psa_spine_stage.sv" -match "*'through_valid'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/psa_spine_stage.sv" -match "*'through_data'*"
+
+// Open release outputs of the reset synchronizers
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/psa_spine_stage.sv" -match "*'release_n'*"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/psa_register_port.sv" -match "*'release_n'*"
