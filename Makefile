@@ -1,0 +1,104 @@
+# ============================================================================
+# Makefile : build, test and sign-off of the interaction locator
+# ============================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+THREADS ?= 4
+SIGNOFF ?= signoff
+
+SYNTH_THREADS := $(THREADS)
+
+LEVELS  := psa_engine psa_frontend psa_locator
+
+# Checks of the project's own that sign-off does not make (scan shift,
+# four-state simulation, flat timing). The included makefiles add to it.
+OWN_CHECKS :=
+
+.DEFAULT_GOAL := all
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+# Synthesis, layout and equivalence rules live with the tools that run them.
+# The layout include brings the targets layout and floorplan-check.
+include tools/synth.mk
+include tools/equiv.mk
+-include tools/pnr.mk
+include model/cases.mk
+
+# ----------------------------------------------------------------------------
+# Everything
+# ----------------------------------------------------------------------------
+
+.PHONY: all test test-model test-unit test-bench signoff early
+
+all: synth layout
+
+# ----------------------------------------------------------------------------
+# Fast checks
+# ----------------------------------------------------------------------------
+
+test: test-model test-unit test-bench
+
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+# Each unit test folder brings a Makefile with a sim target or a run.sh.
+# A folder with neither fails, so a new test is never skipped unseen.
+test-unit:
+	@failed=0; \
+	for folder in tests/unit/*/; do \
+	  if [ -f $$folder/Makefile ]; then \
+	    $(MAKE) -C $$folder sim THREADS=$(THREADS) || failed=1; \
+	  elif [ -f $$folder/run.sh ]; then \
+	    bash $$folder/run.sh || failed=1; \
+	  else \
+	    echo "$$folder has neither a Makefile nor run.sh"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# The bench of each partition is the top's bench, run with the partition
+# in its place.
+test-bench:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/$$level/bench || failed=1; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Constraints before layout
+# ----------------------------------------------------------------------------
+
+# Each level is judged on its placed DEF where the layout has written one,
+# else on its synthesized netlist.
+EARLY_DEF ?= placed.def
+
+early: synth
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  input=build/$$level/$(EARLY_DEF); \
+	  [ -f $$input ] || input=build/$$level/synth.v; \
+	  $(SIGNOFF) run signoff/$$level.toml --early $$input -j $(THREADS) \
+	    --out build/$$level/early || failed=1; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The levels run one at a time, partitions first, because the top reads
+# their reports and a whole run takes most of the machine's memory.
+signoff: layout
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) \
+	    --out build/$$level/signoff || failed=1; \
+	done; \
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) || failed=1;) \
+	exit $$failed

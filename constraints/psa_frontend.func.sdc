@@ -1,0 +1,86 @@
+# ============================================================================
+# psa_frontend.func.sdc : front-end partition, functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 714 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAMs have a typical view only, so they take twice the derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode holds scan shift and the test bypass off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drive and load
+# ----------------------------------------------------------------------------
+
+# Timing views are written with timing_view set to 1, because a driving
+# cell would be counted into every arc of the view.
+if {![info exists timing_view] || !$timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Ports on clk
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Event stream
+set_input_delay  {*}$core -max 355 [get_ports {event_valid event_data[*] event_last}]
+set_input_delay  {*}$core -min 0   [get_ports {event_valid event_data[*] event_last}]
+set_output_delay {*}$core -max 355 [get_ports event_ready]
+set_output_delay {*}$core -min 0   [get_ports event_ready]
+
+# Searches to the dispatcher
+set_input_delay  {*}$core -max 250 [get_ports trace_ready]
+set_input_delay  {*}$core -min 0   [get_ports trace_ready]
+set_output_delay {*}$core -max 250 [get_ports trace_valid]
+set_output_delay {*}$core -min 0   [get_ports trace_valid]
+set_output_delay {*}$core -max 200 [get_ports {trace_data[*]}]
+set_output_delay {*}$core -min 0   [get_ports {trace_data[*]}]
+
+# Configuration bus
+set_input_delay  {*}$core -max 200 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$core -max 200 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$core -min 0   [get_ports {cfg_rdata[*]}]
+
+# Scan and test
+set_input_delay  {*}$core -max 355 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$core -max 355 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+
+# rst_n asserts asynchronously at the synchronizer's clear pins, so it is
+# bounded from the pin and has no hold check.
+set_max_delay -ignore_clock_latency 300 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Functional mode holds the synchronizer's test bypass off, but synthesis
+# merges the bypass into gates where that case value no longer cuts rst_n,
+# so its paths through it to data pins are false here. Shift mode times
+# them.
+set_false_path -from [get_ports rst_n] -to [all_registers -data_pins]

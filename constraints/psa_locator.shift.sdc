@@ -1,0 +1,77 @@
+# ============================================================================
+# psa_locator.shift.sdc : top level, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk     -period 5000 [get_ports clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode enables the chains, opens every clock gate and bypasses the
+# reset synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Ports on clk
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Both resets are held inactive in shift and reach the logic straight
+# through the bypass, so they are timed as plain inputs here.
+set core_inputs [get_ports {rst_n scan_en test_mode scan_in[*]
+                            event_valid event_data[*] event_last
+                            basis_req_ready
+                            fill*_valid fill*_data[*] fill*_last
+                            result_ready}]
+set core_outputs [get_ports {scan_out[*] event_ready basis_req_valid basis_req_data[*]
+                             result_valid result_data[*]}]
+set_input_delay  {*}$core -max 2000 $core_inputs
+set_input_delay  {*}$core -min 0    $core_inputs
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0    $core_outputs
+
+# ----------------------------------------------------------------------------
+# Ports on reg_clk
+# ----------------------------------------------------------------------------
+
+set register [at_mean_arrival reg_clk]
+
+set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$register -max 2000 $register_inputs
+set_input_delay  {*}$register -min 0    $register_inputs
+set_output_delay {*}$register -max 2000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register -min 0    [get_ports {reg_ack reg_rdata[*]}]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and reg_clk
+# ----------------------------------------------------------------------------
+
+# The chains never mix the two clocks, but the register-port crossings are
+# still there. They keep the functional bound on the wires, one core
+# cycle past the port budget.
+set_max_delay -ignore_clock_latency 2714 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 714 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,132 @@
+.. ===========================================================================
+.. budgets.rst : port budgets of the partitions
+.. ===========================================================================
+
+=============
+Port budgets
+=============
+
+1 Basis
+=======
+
+Each partition is constrained on its own, so every port carries the part of
+the 714 ps cycle that lies outside the partition. The top's budgets are the
+specification's: 285 ps on the event stream, the basis channels and the
+scan ports, 357 ps on the results, 4 ns on the register port and 2 ns on
+every port in shift mode. The partition budgets below are derived from the
+floorplan and from the slow corner of the kit, and they are revised once
+after the first flat timing run.
+
+The budgets count from the mean clock arrival at the partition's
+registers, as sign-off times them. A port register of the top may lie up to
+30 ps from that mean before the clock check of sign-off fails, so every
+budget carries a 30 ps balance allowance. The figures of the kit at the slow
+corner (LVT, 0.63 V, 100 C) that the derivations use are given in the
+following table.
+
+.. table:: Slow-corner figures
+
+   ==============================================  ========
+   Element                                         Delay
+   ==============================================  ========
+   Flip-flop clock to output (DFFHQNx2, 5 fF)      78 ps
+   Flip-flop setup                                 16 ps
+   Repeater driving 120 um of wire (BUFx4, 21 fF)  66 ps
+   Wire delay over 120 um                          30 ps
+   Port buffer and its short wire                  40 ps
+   Repeated spine wire                             0.45 ps/um
+   Two gates of control logic                      50 ps
+   ==============================================  ========
+
+2 Engine
+========
+
+Every engine has its own spine stage below its south edge, and its fill
+pins lie under its own fill ports in the north strip. One constraint set
+therefore holds in all four positions. The south ports meet a spine
+register within about 120 um, so an engine keeps most of the cycle. The
+fill ports take the top's 285 ps and the strip's port buffer. The scan
+ports run to the top's scan pins at the south centre, which engine 0 reaches
+over about 410 um of spine. The engine's budgets are given in the following
+table.
+
+.. table:: Engine port budgets
+
+   ======================================  ==========  ========  =====================================================
+   Port group                              Direction   Delay     Derivation
+   ======================================  ==========  ========  =====================================================
+   ``search_*``, ``result_ready``,         input       200 ps    clock to output 78, repeater 66, wire 30, balance 30
+   ``cfg_*`` inputs
+   ``search_credit``, ``basis_req_*``,     output      200 ps    repeater 66, wire 30, one gate 25, setup 16,
+   ``result_data``, ``cfg_rdata``                                balance 30, rounded up
+   ``result_valid``                        output      250 ps    as above, with the queue's write enable and its
+                                                                 buffers (90) in place of the one gate
+   ``fill_*``                              input       355 ps    top budget 285, port buffer 40, balance 30
+   ``scan_*``, ``test_mode`` (func)        both        500 ps    top budget 285, 410 um of spine 185, balance 30
+   every port (shift)                      both        2300 ps   top budget 2000, spine 185 and its port buffer,
+                                                                 balance 30, rounded up
+   ``rst_n``                               input       300 ps    bound to the synchronizer's clear pins
+   ======================================  ==========  ========  =====================================================
+
+3 Front end
+===========
+
+The front end sits at the middle of the strip, above the top's event and
+scan pins, with the dispatcher in the spine below it. The event stream
+crosses the 20 um spine through a port buffer. ``trace_ready`` is formed
+from the dispatcher's credit counters, and ``trace_valid`` steers the
+dispatcher's credit and select logic, so both take two gates more than a
+plain register input. The front end's budgets are given in the following
+table.
+
+.. table:: Front-end port budgets
+
+   ======================================  ==========  ========  =====================================================
+   Port group                              Direction   Delay     Derivation
+   ======================================  ==========  ========  =====================================================
+   ``event_*``                             both        355 ps    top budget 285, port buffer 40, balance 30
+   ``scan_*``, ``test_mode`` (func)        both        355 ps    as the event stream
+   ``trace_ready``                         input       250 ps    clock to output 78, two gates 50, repeater 66,
+                                                                 wire 30, balance 30
+   ``trace_valid``                         output      250 ps    repeater 66, wire 30, two gates 50, enable buffer 40,
+                                                                 setup 16, balance 30
+   ``trace_data``, ``cfg_rdata``           output      200 ps    as the engine's south outputs
+   ``cfg_*`` inputs                        input       200 ps    as the engine's south inputs
+   every port (shift)                      both        2300 ps   as the engine
+   ``rst_n``                               input       300 ps    bound to the synchronizer's clear pins
+   ======================================  ==========  ========  =====================================================
+
+4 Resets and crossings
+======================
+
+``rst_n`` and ``reg_rst_n`` assert asynchronously, so in functional mode
+each is bounded by a maximum delay from its port and has no hold check. At
+the top ``rst_n`` has one core cycle (714 ps) to reach every partition's
+pin, which includes the partition's own 300 ps. The paths from a reset
+port through the synchronizer's test bypass to register data pins and
+clock-gate enables are false in functional mode, because the bypass is
+held off there. In shift mode both resets reach the logic through the
+bypass and are timed as plain inputs.
+
+Between ``clk`` and ``reg_clk`` every path is bounded, with no hold check.
+The bounds are given in the following table.
+
+.. table:: Crossing bounds
+
+   ========================  ==========  ========  ====================================================
+   From, to                  func        shift     Derivation
+   ========================  ==========  ========  ====================================================
+   ``reg_clk`` to ``clk``    4714 ps     2714 ps   port budget and one core cycle, so address and data
+                                                   settle within a cycle of the request
+   ``clk`` to ``reg_clk``    714 ps      714 ps    one core cycle, well inside the two ``reg_clk``
+                                                   cycles of the acknowledge synchronizer
+   ========================  ==========  ========  ====================================================
+
+5 Loads and drivers
+===================
+
+Every input of a partition is driven by a ``BUFx2_ASAP7_75t_R``, as at the
+top, and every output drives 10 fF (a repeater of the top and about 40 um of
+wire). The timing views of a partition are written from its constraints
+with the Tcl variable ``timing_view`` set to 1, which leaves out the
+driving cell, because a view would otherwise count it into every arc.

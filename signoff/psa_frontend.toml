@@ -1,0 +1,93 @@
+# ============================================================================
+# psa_frontend.toml : sign-off configuration of the front-end partition
+# ============================================================================
+
+include = "signoff/psa_frontend.limits.toml"
+design  = "designs/psa_frontend.json"
+
+[files]
+synth = "build/psa_frontend/synth.v"
+def   = "build/psa_frontend/final.def"
+gds   = "build/psa_frontend/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/psa_frontend.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/psa_frontend.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The event stream takes the top's budget and the spine crossing
+[[timing.port]]
+name      = ["event_*", "scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# Searches and configuration face the spine below
+[[timing.port]]
+name      = ["trace_ready", "trace_valid"]
+modes     = ["func"]
+input_ns  = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name      = ["trace_data*", "cfg_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.300]
+output_ns = [0.0, 2.300]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["models/fakeram_256x128.sv"]
+
+# The engines in the top's bench hold the trace-queue memory.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through the partition's own synchronizer"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, so the RTL leaves the scan ports open"
