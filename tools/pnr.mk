@@ -53,6 +53,10 @@ build/%/placed.odb: build/%/floorplan.odb constraints/%.func.sdc tools/pnr_place
 build/%/placed.def: build/%/placed.odb
 	@test -f $@
 
+# Databases and DEFs are results of their own, kept for the checks and the
+# next stage, never removed as intermediates.
+.SECONDARY: $(foreach level,psa_engine psa_frontend psa_locator,build/$(level)/floorplan.odb build/$(level)/placed.odb build/$(level)/placed.def)
+
 build/%/placed.png: build/%/placed.def flow/image.tcl
 	@$(call pnr_env,$*) IMAGE_DEF=$(CURDIR)/$< IMAGE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	 $(IMAGE_TOOL) -no_init -exit flow/image.tcl > build/$*/image.log 2>&1 \
