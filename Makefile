@@ -32,7 +32,7 @@ include model/cases.mk
 # Everything
 # ----------------------------------------------------------------------------
 
-.PHONY: all test test-model test-unit test-bench signoff early
+.PHONY: all test test-model test-unit test-bench test-mutants signoff early
 
 all: synth layout
 
@@ -77,6 +77,12 @@ test-bench:
 # Each level is judged on its placed DEF where the layout has written one,
 # else on its synthesized netlist.
 EARLY_DEF ?= placed.def
+
+# Mutants are drawn over every module of the top's RTL, partitions included,
+# and judged by the top's bench.
+test-mutants:
+	$(SIGNOFF) run signoff/psa_locator.toml --only lock,design,bench,mutants -j $(THREADS) \
+	  --out build/psa_locator/mutants
 
 early: synth
 	@failed=0; \
