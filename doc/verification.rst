@@ -192,7 +192,7 @@ and stale beats that the basis memory sent).
 --------
 
 The sign-off runs are listed below, with the review findings that each one
-covers. Together they take about 3.5 s in Verilator.
+covers. Together they take about 5 s in Verilator.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -270,8 +270,9 @@ covers. Together they take about 3.5 s in Verilator.
    * - ``+test=reg_reset +case=basic``
      - Random stimulus, ``reg_rst_n`` and then ``rst_n`` alone at minimum
        length. ``reg_rst_n`` in traffic while ``TOP_SCRATCH`` is read
-       continuously. Then ``rst_n``, ``reg_rst_n`` and both at minimum
-       length in each ``reg_clk`` cycle of a write.
+       continuously, falling one ``reg_clk`` cycle into a read. Then
+       ``rst_n``, ``reg_rst_n`` and both at minimum length in each
+       ``reg_clk`` cycle of a write.
      - Every search intact across the register reset, a read in the first
        cycle after it, and after each reset in a write ``TOP_SCRATCH`` holds
        only an outcome that the reset allows.
@@ -339,3 +340,53 @@ behind. ``ENG_DONE`` is taken to count every search that returned a result,
 ``FILL_ERROR`` ones included. The scan ports are held at 0, and scan is
 covered by its own shift simulation, not by this testbench. The gate-level
 runs of sign-off were not run with this testbench yet.
+
+3.8 Mutants out of reach
+------------------------
+
+Sign-off's mutant check was run on the current RTL with its default draw.
+The bench caught 23 of the 30 mutants drawn over all modules and 15 of the
+20 drawn in control logic. Every survivor is listed below with the reason
+why no sequence at the top ports shows it, or with what a test would need.
+
+.. table:: Surviving mutants
+
+   ==============================================  ==============================  =====================================================
+   Place                                           Change                          Reason
+   ==============================================  ==============================  =====================================================
+   ``psa_engine_control``, ``fine_request``        state bit 3 stuck at 0 in the   Only the unused state code 13 then decodes as
+                                                   ``SLOT_COARSE_END`` compare     ``SLOT_COARSE_END``, and no transition reaches it.
+   ``psa_engine_trace_queue``, ``wait_head_q``     bit 2 stuck at 0 in the wrap    The pointer wraps at 9 and never holds 13, the only
+                                                   compare                         value that the change affects.
+   ``psa_request_arbiter``, ``coarse``             phase compare stuck at 1        ``coarse`` is used only when no fine request is
+                                                                                   pending, and then it equals ``pending_q``.
+   ``psa_reset_sync`` in ``u_spine3``              ``port_reset`` never asserted   The stage's handshake registers clear one edge
+                                                                                   later, in the same edge as every neighbour's
+                                                                                   internal reset, so no transfer can complete.
+   ``psa_spine_centre``, ``frontend_selected_q``   held value inverted             The flag toggles between reads, but the return is
+                                                                                   sampled a fixed, even number of cycles after the
+                                                                                   read strobe, where the flag has its loaded value.
+   ``psa_sync`` in ``u_request_sync``              ``stage2`` not reset            ``stage1`` is cleared and ``stage2`` follows it one
+                                                                                   cycle later, well inside the 128-cycle reset.
+   ``psa_engine_trace_queue``, macro write data    container bit 12 stuck at 1     The datapath reads only the 12 low bits of each
+                                                                                   16-bit container.
+   ``psa_engine_trace_queue``, ``entry_found``     a free flag stuck at 1          The dispatcher sends a search only against a credit,
+                                                                                   so a free entry always exists (two mutants).
+   ``psa_engine_reader``, ``chunk_q``              reset lost                      Every phase start loads ``chunk_q`` with 0 before
+                                                                                   its first issue.
+   ``psa_frontend_input``, ``room``                release ignored in the room     ``event_ready`` can fall for one cycle when an
+                                                   decode                          event completes in the cycle of a release. The
+                                                                                   port rules allow it, so only a cycle-exact model
+                                                                                   could tell.
+   ``psa_frontend_input``, ``used_q``              release ignored when an event   Observable: ``FE_LEVEL`` stays high after the drain.
+                                                   completes                       It needs a completion in the exact cycle of a
+                                                                                   release, which no run produces yet.
+   ==============================================  ==============================  =====================================================
+
+The first seven make the all-modules bar of 26 out of reach for this draw,
+whatever the tests do, unless the check's own proof settles them. The last
+one is the only survivor that a test can catch. It needs the link to end an
+event in the cycle in which the front end releases an earlier one. That
+cycle is internal, so a test has to sweep the gap before the last beat one
+cycle at a time with the event queue full. No such test exists yet.
+

@@ -963,7 +963,9 @@ module psa_tb;
     fork
       poll_scratch(value);
       begin
+        // The reset falls inside a read, not in the gap between two.
         wait (u_results.accepted > 0);
+        @(posedge reg_req);
         register_reset(REG_RESET_MIN);
         core_cycles(2000);
         poll_stop = 1'b1;
