@@ -141,23 +141,7 @@ dict for {domain insts} $domains {
     set first [expr {$index * $count / [llength $chains]}]
     set last  [expr {($index + 1) * $count / [llength $chains] - 1}]
     incr index
-    set pin     [pin_location $block "scan_in\[$in_bit\]"]
-    set members [chain_order [lrange $insts $first $last] $pin $band]
-
-    # The flop nearest the scan input heads the chain. The functional mode
-    # times scan_in like a data port, and at the farthest engine position the
-    # top's wire leaves little more than the head flop's own setup.
-    set nearest 0
-    set best    -1
-    foreach inst $members {
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
-      if {$best < 0 || $distance < $best} {
-        set best    $distance
-        set nearest [lsearch -exact $members $inst]
-      }
-    }
-    set members [linsert [lreplace $members $nearest $nearest] 0 [lindex $members $nearest]]
+    set members [chain_order [lrange $insts $first $last] [pin_location $block "scan_in\[$in_bit\]"] $band]
     lappend enable_order {*}$members
 
     set previous [port_net $block "scan_in\[$in_bit\]"]
