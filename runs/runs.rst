@@ -25,7 +25,11 @@ reaches global and detailed routing.
    P2    fc33ef3     psa_engine    placement    +13.8      0           --    --        --     62            32,745 with macros
    P2    fc33ef3     psa_frontend  placement    +15.0      0           --    --        --     60            16,102 with macros
    P2    fc33ef3     psa_locator   placement    -56.3      -0.089      --    --        --     84            --
+   P3    968e6d4     psa_engine    placement    +17.6      0           --    --        --     62            32,739 with macros
+   P3    968e6d4     psa_frontend  placement    +28.0      0           --    --        --     60            --
+   P3    968e6d4     psa_locator   placement    -48.5      -0.089      --    --        --     84            --
    ====  ==========  ============  ===========  =========  ==========  ====  ========  =====  ============  ===================
 
-WNS is for the ``clk`` path group. The records of runs P1 and P2 give the
-other groups and the worst paths.
+WNS is for the ``clk`` path group. The records of runs P1, P2 and P3 give
+the other groups and the worst paths. Run P3 was reverted, because its
+scan stitching broke a front-end chain.
