@@ -23,7 +23,11 @@ level is synthesized and placed on its designed floorplan. No level has
 been through clock-tree synthesis, routing or a whole sign-off run, so the
 design is **not signed off**. The figures below come from run P2, the CI
 script on a clean clone of commit `fc33ef3`, unless a row names another
-source.
+source. The commits after it change the register-reset run of the bench,
+the documents and the run records; run P3 (`968e6d4`) tried another scan
+stitching order, which broke a front-end chain and was reverted, so the
+layout scripts are those of run P2. A second CI run at `968e6d4` passed
+every step but the floorplan check that run P3 broke.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -41,6 +45,8 @@ source.
 | Core cycles per search (`FIGURE search_cycles`) | <= 700 | 255 | bench `+test=workload`, run P2 |
 | Synthesized cells (sign-off allows 1.5 x `cells`) | engine 110,010, front end 90,000, top 60,000 | engine 42,191, front end 27,512, top 13,832 | run P2 |
 | Mutants caught, all modules | 26 of 30 | 23 of 30 | run P2 |
+| Mutants caught, control logic | 14 of 20 | 15 of 20 | run P2 |
+| Coverage of lines and branches | 90% | 99.67% and 98.21% (not yet a sign-off item before the RTL freeze) | bench at `cca3bd3` |
 
 `LANES` is 32. Synthesis of the engine gave 26,140 cells at 16 lanes,
 32,057 at 24 and 36,286 at 32 (first synthesis, commit c20b640), so 32 is
@@ -62,7 +68,8 @@ What is open:
   the 26 that sign-off asks (listed in `signoff/pending`).
 * Placement timing at the top: two scan inputs miss by 56.3 and 32.5 ps in
   functional mode, because the engine's scan-input budget does not hold at
-  its farthest position (run P2).
+  its farthest position (runs P2 and P3). This is outside the trial's aim
+  of -36 ps.
 * Clock trees, routing, GDS, whole sign-off runs, flat timing, power and IR
   drop, the scan shift simulation, coverage and the RTL freeze.
 
