@@ -287,7 +287,7 @@ as follows.
    trace-queue row write and compute read      the write goes first, the lanes get one empty cycle
    slots A and B ready for the datapath        one whole phase at a time, alternating when both are ready
    fine and coarse requests at the arbiter     fine first, round robin within each class
-   results from four engines                   round robin at each spine stage, completion order overall
+   results from four engines                   round robin at each spine stage, each engine's in its own order
    credit and dispatch, one engine, one cycle  both take effect
    register access and core reset              the access waits and is performed after the reset ends
    weight write during a phase                 takes effect at once; write weights only while idle

@@ -409,8 +409,10 @@ accepting its request.
 Each engine's result enters a two-entry queue at its spine stage. The stages
 form a chain from engine 0 to engine 3 and on to the east column. At each
 stage the through traffic and the local queue take turns when both wait.
-The merged stream leaves on ``result_*``. Results leave in completion order,
-and the tag and segment identify the search.
+The merged stream leaves on ``result_*``. The results of one engine leave
+in the order in which it completed them, while results of different engines
+can pass each other at the merge stages, so the tag and segment identify the
+search.
 
 8.2 Configuration bus
 ---------------------
