@@ -27,7 +27,9 @@ source. The commits after it change the register-reset run of the bench,
 the documents and the run records; run P3 (`968e6d4`) tried another scan
 stitching order, which broke a front-end chain and was reverted, so the
 layout scripts are those of run P2. A second CI run at `968e6d4` passed
-every step but the floorplan check that run P3 broke.
+every step but the floorplan check that run P3 broke, and a third at
+`a5839f7`, after the revert, passed all eleven steps with the figures of run
+P2.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
