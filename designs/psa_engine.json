@@ -35,6 +35,7 @@
   "bench": {
     "top": "psa_tb",
     "files": [
+      "rtl/common/psa_scan_stage.sv",
       "rtl/frontend/psa_frontend_input.sv",
       "rtl/frontend/psa_frontend_queue.sv",
       "rtl/frontend/psa_frontend_divider.sv",

@@ -33,6 +33,7 @@
   "bench": {
     "top": "psa_tb",
     "files": [
+      "rtl/common/psa_scan_stage.sv",
       "rtl/common/psa_sram_64x256.sv",
       "rtl/engine/psa_engine_lane.sv",
       "rtl/engine/psa_engine_adder_tree.sv",

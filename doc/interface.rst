@@ -55,7 +55,10 @@ The ports of ``psa_locator`` are listed below by group.
 
 The scan chains are mapped to ``scan_in`` and ``scan_out`` as follows: bits
 4N+3:4N to engine N, bits 17:16 to the front end, bits 19:18 to the top's
-``clk`` chains and bit 20 to the top's ``reg_clk`` chain.
+``clk`` chains and bit 20 to the top's ``reg_clk`` chain. An engine chain
+passes one ``clk`` register at the top between ``scan_in`` and the engine,
+and one between the engine and ``scan_out``, so it is two bits longer at
+the top's pins than the engine's own chain.
 
 3 Partition ports
 =================

@@ -70,6 +70,13 @@ synchronizers and forces every clock gate open. Scan chains never mix
 ``clk`` and ``reg_clk`` registers, and the synchronizer stages are not on any
 chain.
 
+Each engine chain passes a plain register (``psa_scan_stage``) beside the
+top's scan pins on its way in and another on its way out. The farthest
+engine lies about 430 um from those pins, and the wire would otherwise
+follow the 285 ps that the ``func`` mode allows at the scan ports in the
+same cycle. An engine chain is therefore two bits longer at the top's pins
+than at the engine's. The stages have no reset and are on no chain.
+
 2.3 Resets
 ----------
 

@@ -75,6 +75,10 @@ module psa_locator
   // Nets between partitions and spine
   // ==========================================================================
 
+  // Engine scan chains behind their pipeline stages
+  logic [15:0]              engine_scan_in;
+  logic [15:0]              engine_scan_out;
+
   // Engine ports
   logic                     engine_search_valid  [ENGINES];
   logic [127:0]             engine_search_data   [ENGINES];
@@ -145,8 +149,8 @@ module psa_locator
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[3:0]),
-    .scan_out        (scan_out[3:0]),
+    .scan_in         (engine_scan_in[3:0]),
+    .scan_out        (engine_scan_out[3:0]),
     .fill_valid      (fill0_valid),
     .fill_data       (fill0_data),
     .fill_last       (fill0_last),
@@ -170,8 +174,8 @@ module psa_locator
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[7:4]),
-    .scan_out        (scan_out[7:4]),
+    .scan_in         (engine_scan_in[7:4]),
+    .scan_out        (engine_scan_out[7:4]),
     .fill_valid      (fill1_valid),
     .fill_data       (fill1_data),
     .fill_last       (fill1_last),
@@ -216,8 +220,8 @@ module psa_locator
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[11:8]),
-    .scan_out        (scan_out[11:8]),
+    .scan_in         (engine_scan_in[11:8]),
+    .scan_out        (engine_scan_out[11:8]),
     .fill_valid      (fill2_valid),
     .fill_data       (fill2_data),
     .fill_last       (fill2_last),
@@ -241,8 +245,8 @@ module psa_locator
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[15:12]),
-    .scan_out        (scan_out[15:12]),
+    .scan_in         (engine_scan_in[15:12]),
+    .scan_out        (engine_scan_out[15:12]),
     .fill_valid      (fill3_valid),
     .fill_data       (fill3_data),
     .fill_last       (fill3_last),
@@ -263,6 +267,24 @@ module psa_locator
 
   // The top's own chains are stitched by the flow after synthesis
   assign scan_out[20:18] = 3'b000;
+
+  // The engine chains run up to half the strip from the scan pins, so each
+  // passes a plain stage beside the pins on its way in and on its way out.
+  psa_scan_stage #(
+    .WIDTH (16)
+  ) u_scan_in_stage (
+    .clk      (clk),
+    .scan_in  (scan_in[15:0]),
+    .scan_out (engine_scan_in)
+  );
+
+  psa_scan_stage #(
+    .WIDTH (16)
+  ) u_scan_out_stage (
+    .clk      (clk),
+    .scan_in  (engine_scan_out),
+    .scan_out (scan_out[15:0])
+  );
 
   // ==========================================================================
   // Spine, west to east

@@ -387,17 +387,24 @@ module top_unit_tb;
     finish_group("register port: top registers, partitions, broadcast, unmapped");
   endtask
 
+  // Engine chains pass one stage at the top on the way in and one on the
+  // way out; the stand-in engines loop scan_in to scan_out.
   task automatic test_scan();
     for (int pattern = 0; pattern < 4; pattern++) begin
       scan_in = (pattern == 0) ? 21'h1F_FFFF : (pattern == 1) ? 21'h0A_5A5A : 21'(32'h1357_9BDF >> pattern);
       #10;
-      check(scan_out[17:0] == scan_in[17:0], "partition chains are not looped through");
+      check(scan_out[17:16] == scan_in[17:16], "front-end chains are not looped through");
       check(scan_out[20:18] == 3'b000, "top chains are not tied low");
+      check(dut.u_frontend.scan_in == scan_in[17:16], "front-end chains");
+      wait_cycles(1);
+      #1;
       check(dut.u_engine0.scan_in == scan_in[3:0], "engine 0 chains");
       check(dut.u_engine1.scan_in == scan_in[7:4], "engine 1 chains");
       check(dut.u_engine2.scan_in == scan_in[11:8], "engine 2 chains");
       check(dut.u_engine3.scan_in == scan_in[15:12], "engine 3 chains");
-      check(dut.u_frontend.scan_in == scan_in[17:16], "front-end chains");
+      wait_cycles(1);
+      #1;
+      check(scan_out[15:0] == scan_in[15:0], "engine chains are not looped through their stages");
     end
     scan_in = '0;
     finish_group("scan chain mapping");
