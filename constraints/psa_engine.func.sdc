@@ -75,9 +75,9 @@ set_input_delay  {*}$core -max 355 [get_ports {fill_valid fill_data[*] fill_last
 set_input_delay  {*}$core -min 0   [get_ports {fill_valid fill_data[*] fill_last}]
 
 # Scan and test
-set_input_delay  {*}$core -max 500 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay  {*}$core -max 400 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,10 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram7_64x256]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Shift mode holds the resets inactive, so their recovery and removal
+# checks at the synchronizers do not apply.
+set_case_analysis 1 [get_ports rst_n]
+
 # ----------------------------------------------------------------------------
 # Drive and load
 # ----------------------------------------------------------------------------
@@ -47,8 +51,6 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# rst_n is held inactive in shift and reaches the logic straight through
-# the bypass, so it is timed as a plain input here.
 set_input_delay  {*}$core -max 2300 [all_inputs -no_clocks]
 set_input_delay  {*}$core -min 0    [all_inputs -no_clocks]
 set_output_delay {*}$core -max 2300 [all_outputs]

@@ -60,10 +60,10 @@ set_output_delay {*}$core -max 357 [get_ports {result_valid result_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {result_valid result_data[*]}]
 
 # Scan and test, south
-set_input_delay  {*}$core -max 285 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 285 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
+set_input_delay  {*}$core -max 285 [get_ports {scan_en test_mode scan_in[19:0]}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in[19:0]}]
+set_output_delay {*}$core -max 285 [get_ports {scan_out[19:0]}]
+set_output_delay {*}$core -min 0   [get_ports {scan_out[19:0]}]
 
 # ----------------------------------------------------------------------------
 # Ports on reg_clk
@@ -76,6 +76,12 @@ set_input_delay  {*}$register -max 4000 [get_ports {reg_req reg_write reg_addr[*
 set_input_delay  {*}$register -min 0    [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$register -max 4000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -min 0    [get_ports {reg_ack reg_rdata[*]}]
+
+# The register column's scan chain, south
+set_input_delay  {*}$register -max 285 [get_ports {scan_in[20]}]
+set_input_delay  {*}$register -min 0   [get_ports {scan_in[20]}]
+set_output_delay {*}$register -max 285 [get_ports {scan_out[20]}]
+set_output_delay {*}$register -min 0   [get_ports {scan_out[20]}]
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -24,6 +24,10 @@ set_timing_derate -late  1.05
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Shift mode holds the resets inactive, so their recovery and removal
+# checks at the synchronizers do not apply.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
+
 # ----------------------------------------------------------------------------
 # Drive and load
 # ----------------------------------------------------------------------------
@@ -38,14 +42,12 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Both resets are held inactive in shift and reach the logic straight
-# through the bypass, so they are timed as plain inputs here.
-set core_inputs [get_ports {rst_n scan_en test_mode scan_in[*]
+set core_inputs [get_ports {rst_n scan_en test_mode scan_in[19:0]
                             event_valid event_data[*] event_last
                             basis_req_ready
                             fill*_valid fill*_data[*] fill*_last
                             result_ready}]
-set core_outputs [get_ports {scan_out[*] event_ready basis_req_valid basis_req_data[*]
+set core_outputs [get_ports {scan_out[19:0] event_ready basis_req_valid basis_req_data[*]
                              result_valid result_data[*]}]
 set_input_delay  {*}$core -max 2000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs
@@ -58,11 +60,11 @@ set_output_delay {*}$core -min 0    $core_outputs
 
 set register [at_mean_arrival reg_clk]
 
-set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[20]}]
 set_input_delay  {*}$register -max 2000 $register_inputs
 set_input_delay  {*}$register -min 0    $register_inputs
-set_output_delay {*}$register -max 2000 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$register -min 0    [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register -max 2000 [get_ports {reg_ack reg_rdata[*] scan_out[20]}]
+set_output_delay {*}$register -min 0    [get_ports {reg_ack reg_rdata[*] scan_out[20]}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and reg_clk

@@ -46,9 +46,9 @@ pins lie under its own fill ports in the north strip. One constraint set
 therefore holds in all four positions. The south ports meet a spine
 register within about 120 um, so an engine keeps most of the cycle. The
 fill ports take the top's 285 ps and the strip's port buffer. The scan
-ports run to the top's scan pins at the south centre, which engine 0 reaches
-over about 410 um of spine. The engine's budgets are given in the following
-table.
+ports run to a pipeline stage beside the top's scan pins at the south
+centre, which engine 0 reaches over about 410 um of spine. The engine's
+budgets are given in the following table.
 
 .. table:: Engine port budgets
 
@@ -62,7 +62,8 @@ table.
    ``result_valid``                        output      250 ps    as above, with the queue's write enable and its
                                                                  buffers (90) in place of the one gate
    ``fill_*``                              input       355 ps    top budget 285, port buffer 40, balance 30
-   ``scan_*``, ``test_mode`` (func)        both        500 ps    top budget 285, 410 um of spine 185, balance 30
+   ``scan_*``, ``test_mode`` (func)        both        400 ps    stage clock to output 70 or setup 30, 410 um of
+                                                                 spine 300, balance 30, rounded up
    every port (shift)                      both        2300 ps   top budget 2000, spine 185 and its port buffer,
                                                                  balance 30, rounded up
    ``rst_n``                               input       300 ps    bound to the synchronizer's clear pins

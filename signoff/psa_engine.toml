@@ -48,16 +48,16 @@ name      = ["fill_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.355]
 
-# Scan ports run to the south centre of the top
+# Scan ports run to the pipeline stages at the south centre of the top
 [[timing.port]]
 name      = ["scan_en", "test_mode", "scan_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.500]
+input_ns  = [0.0, 0.400]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name      = ["*"]
