@@ -4,19 +4,51 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/placed.odb
+read_db $build_dir/final.odb
 
 # The view leaves out the driving cell, which it would count into every arc.
 set timing_view 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
 
 # Each corner's view is written in a session of its own, since a view
 # written with several corners loaded takes the slow clock-to-output.
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+if {$corner ne "slow"} {
+  exit
 }
+write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+
+# The obstructions reach a little past the outline, over the ends of the
+# pins where the top's wires meet them, so they are clipped to the outline.
+set channel [open $build_dir/$level.lef]
+set text [read $channel]
+close $channel
+regexp {SIZE ([0-9.]+) BY ([0-9.]+)} $text -> width height
+
+set lines {}
+set obstructions 0
+foreach line [split $text \n] {
+  if {[string trim $line] eq "OBS"} {
+    set obstructions 1
+  } elseif {[string trim $line] eq "END"} {
+    set obstructions 0
+  }
+  if {$obstructions && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+    set x0 [expr {max($x0, 0.0)}]
+    set y0 [expr {max($y0, 0.0)}]
+    set x1 [expr {min($x1, $width)}]
+    set y1 [expr {min($y1, $height)}]
+    set line [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x0 $y0 $x1 $y1]
+  }
+  lappend lines $line
+}
+
+set channel [open $build_dir/$level.lef w]
+puts -nonewline $channel [join $lines \n]
+close $channel

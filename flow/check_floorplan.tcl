@@ -345,7 +345,7 @@ foreach chain $scan_chains($level) {
     }
     dict set on_chain [$inst getName] $in_bit
     lappend domains [clock_domain $inst]
-    check [expr {![is_synchronizer [$inst getName]]}] "synchronizer stage [$inst getName] is on chain $in_bit"
+    check [expr {![is_plain_stage [$inst getName]]}] "plain stage [$inst getName] is on chain $in_bit"
     incr length
     set net [[$inst findITerm QN] getNet]
   }
@@ -361,7 +361,7 @@ foreach {clock count} $target_chains($level) {
     "$level has [llength [lsearch -all -exact $chain_clocks $clock]] chains on $clock, $count expected"
 }
 
-# Every flop is on a chain except the synchronizer stages, and every scan
+# Every flop is on a chain except the plain stages, and every scan
 # enable comes from scan_en.
 set off_chain 0
 set enable_faults 0
@@ -370,8 +370,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[is_synchronizer $name]} {
-    check [expr {[$inst findITerm SI] eq "NULL"}] "synchronizer stage $name is a scan flop"
+  if {[is_plain_stage $name]} {
+    check [expr {[$inst findITerm SI] eq "NULL"}] "plain stage $name is a scan flop"
     continue
   }
   if {![dict exists $on_chain $name]} {

@@ -118,4 +118,4 @@ foreach port [get_ports *] {
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 
 place_pin -pin_name clk -layer $pin_layer_vertical \
-  -location [list [snap [expr {$width / 2}] $block_grid] 0.048] -pin_size {0.024 0.096}
+  -location [list [expr {[snap [expr {$width / 2}] $block_grid] + $m5_track_offset}] 0.048] -pin_size {0.024 0.096}

@@ -84,7 +84,7 @@ set_io_pin_constraint -pin_names [port_names event_*] \
 set centre [snap [expr {($west(u_frontend) + $east(u_frontend)) / 2}] $block_grid]
 set_io_pin_constraint -pin_names [port_names {rst_n scan_en test_mode scan_in* scan_out*}] \
   -region bottom:[expr {$centre - 30.0}]-[expr {$centre + 30.0}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $centre 0.048] -pin_size {0.024 0.096}
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$centre + $m5_track_offset}] 0.048] -pin_size {0.024 0.096}
 
 # Results and the register port on the east edge
 set_io_pin_constraint -pin_names [port_names {result_* reg_*}] -region right:*

@@ -48,6 +48,9 @@ source $flow_dir/scan_stitch.tcl
 
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
 
+# Sign-off asks for a buffer at every port that switches.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

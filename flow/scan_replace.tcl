@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[is_synchronizer $name]} {
+  if {[is_plain_stage $name]} {
     incr kept
     continue
   }
@@ -49,4 +49,4 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "Scan: $swapped flops swapped, $kept synchronizer stages left plain"
+puts "Scan: $swapped flops swapped, $kept synchronizer and scan pipeline stages left plain"

@@ -141,7 +141,23 @@ dict for {domain insts} $domains {
     set first [expr {$index * $count / [llength $chains]}]
     set last  [expr {($index + 1) * $count / [llength $chains] - 1}]
     incr index
-    set members [chain_order [lrange $insts $first $last] [pin_location $block "scan_in\[$in_bit\]"] $band]
+    set pin     [pin_location $block "scan_in\[$in_bit\]"]
+    set members [chain_order [lrange $insts $first $last] $pin $band]
+
+    # The chain's own flop nearest the scan input heads it. The functional
+    # mode times scan_in like a data port, and at the farthest engine the
+    # top's wire leaves little more than the head flop's setup.
+    set head [lindex $members 0]
+    set best -1
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set head $inst
+      }
+    }
+    set members [concat [list $head] [lsearch -all -inline -not -exact $members $head]]
     lappend enable_order {*}$members
 
     set previous [port_net $block "scan_in\[$in_bit\]"]
@@ -189,7 +205,7 @@ while {[llength $loads] > $scan_enable_fanout} {
     set group [lrange $loads $first [expr {$first + $scan_enable_fanout - 1}]]
     set name  "scan_enable_${depth}_[llength $drivers]"
     set net   [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${depth}_[llength $drivers]"]
     [$buffer findITerm Y] connect $net
 
     set x 0

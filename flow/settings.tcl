@@ -80,6 +80,10 @@ set partition_order               {u_engine0 u_engine1 u_frontend u_engine2 u_en
 
 set pin_layer_vertical            M5
 set pin_layer_horizontal          M4
+
+# The clock pins sit on an M5 track, which starts this far from a block's
+# origin.
+set m5_track_offset               0.012
 set min_routing_layer             M2
 set max_routing_layer(psa_engine)   M6
 set max_routing_layer(psa_frontend) M6

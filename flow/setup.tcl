@@ -27,12 +27,22 @@ if {[info exists ::env(BLOCK_LEFS)]} {
   }
 }
 
-foreach lib $corner_libs($corner) {
-  read_liberty $lib
+# Clock tree and routing repair hold at the fast corner and setup at the
+# slow one, so those steps load both. A partition's view carries its corner
+# in the file name.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-if {[info exists ::env(BLOCK_LIBS)]} {
-  foreach lib $::env(BLOCK_LIBS) {
-    read_liberty $lib
+foreach scene $corners {
+  set options [expr {[llength $corners] > 1 ? [list -corner $scene] : {}}]
+  foreach lib $corner_libs($scene) {
+    read_liberty {*}$options $lib
+  }
+  if {[info exists ::env(BLOCK_LIBS)]} {
+    foreach lib $::env(BLOCK_LIBS) {
+      read_liberty {*}$options [string map [list _slow.lib _$scene.lib] $lib]
+    }
   }
 }
 
@@ -52,24 +62,25 @@ proc snap {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
-# Instance names of the synchronizer wrappers, taken from the RTL so that the
-# flow follows a rename.
-proc synchronizer_names {} {
+# Instance names of the wrappers whose flops stay plain and off the scan
+# chains (synchronizers and scan pipeline stages), taken from the RTL so
+# that the flow follows a rename.
+proc plain_stage_names {} {
   global rtl_dir
   set names {}
   foreach file [glob -nocomplain $rtl_dir/*/*.sv] {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    foreach {match module name} [regexp -all -inline {\m(psa_reset_sync|psa_sync)\s+(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
+    foreach {match module name} [regexp -all -inline {\m(psa_reset_sync|psa_sync|psa_scan_stage)\s+(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
       lappend names $name
     }
   }
   return [lsort -unique $names]
 }
 
-proc is_synchronizer {inst_name} {
-  foreach name [synchronizer_names] {
+proc is_plain_stage {inst_name} {
+  foreach name [plain_stage_names] {
     if {[regexp "(^|\[./\])${name}\[./_\]" $inst_name]} {
       return 1
     }

@@ -1,0 +1,74 @@
+# ============================================================================
+# final.tcl : last-violation repair on the routed design
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings_route.tcl
+
+read_db $build_dir/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) \
+  -clock $clock_routing_layers($level)
+
+if {[info exists ::env(STAGE_HOOK)]} {
+  source $::env(STAGE_HOOK)
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the extracted routes
+# ----------------------------------------------------------------------------
+
+extract_parasitics -for_timing
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+puts "Routed: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Only a design that misses is touched. Fillers leave room for the new
+# cells, the edited nets are routed again, and the fillers come back.
+if {$setup_slack < 0 || $hold_slack < 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold  -hold_margin  $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -output_drc $build_dir/final_drc.rpt \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer($level) \
+    -verbose 1
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+}
+
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog -remove_cells $physical_cells $build_dir/final.v
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_parasitics -for_timing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout

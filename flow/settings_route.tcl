@@ -1,0 +1,46 @@
+# ============================================================================
+# settings_route.tcl : clock tree, routing and repair settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers, as the registers; sign-off holds clock-pin slew to 60 ps at
+# the typical corner, which is about 75 ps at the slow one.
+set clock_root_buffer             BUFx16f_ASAP7_75t_L
+set clock_buffers                 {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew                20
+set clock_max_sink_slew           55
+set clock_cluster_size            20
+set clock_cluster_diameter        40
+set sram_clock_pin                clk
+set clock_routing_layers(psa_engine)   M4-M6
+set clock_routing_layers(psa_frontend) M4-M6
+set clock_routing_layers(psa_locator)  M4-M7
+
+# Repair aims past zero by these margins, in ps. Hold inside a block reads
+# a few ps worse in flat timing than alone.
+set setup_margin                  5
+set hold_margin                   10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing capacity held back by layer, for the pins and vias of the
+# lower layers.
+set routing_adjustment            {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+
+# Fillers of each threshold voltage, since a gap takes the implant of the
+# cells beside it.
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set physical_cells                {DECAP* FILLER* TAPCELL*}
+
+# Hold margin of the repair on the extracted routes, in ps
+set eco_hold_margin               5
