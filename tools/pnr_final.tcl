@@ -1,0 +1,7 @@
+# ============================================================================
+# pnr_final.tcl : laypnr settings for the last-violation ECO
+# ============================================================================
+
+# Repair closes the ends that are within reach even where one end misses
+# by far, instead of stopping at the worst.
+set_opt_config -close_reachable 1

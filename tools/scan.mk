@@ -1,0 +1,162 @@
+# ============================================================================
+# scan.mk : scan shift simulation of every level with Poppy
+# ============================================================================
+
+SCAN_SIM          ?= poppy
+SCAN_THREADS      ?= 4
+SCAN_TIMEOUT      ?= 300
+SCAN_SEED         ?= 1
+SCAN_DIR          ?= build/scan
+SCAN_KIT_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# Netlists and stitch reports of the layout. A missing one fails the check.
+SCAN_NETLIST_psa_engine      ?= build/psa_engine/final.v
+SCAN_NETLIST_psa_frontend    ?= build/psa_frontend/final.v
+SCAN_NETLIST_psa_locator     ?= build/psa_locator/final.v
+SCAN_STITCH_LOG_psa_engine   ?= build/psa_engine/place.log
+SCAN_STITCH_LOG_psa_frontend ?= build/psa_frontend/place.log
+SCAN_STITCH_LOG_psa_locator  ?= build/psa_locator/place.log
+
+SCAN_CELLS        ?= $(SCAN_DIR)/cells/asap7_cells.v
+SCAN_OWN_MODELS   := models/ICGx1_ASAP7_75t_R.sv models/fakeram_256x128.sv models/fakeram7_64x256.sv
+SCAN_TRACE        := FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/scan_chains.py --settings flow/settings.tcl
+
+OWN_CHECKS += scan-shift
+
+.PHONY: scan-shift scan-shift-engine scan-shift-frontend scan-shift-top scan-shift-bad
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# The kit models the RVT cells only. The LVT and SLVT cells are copies of
+# them under their own names, and the project's clock gate replaces the
+# kit's.
+$(SCAN_CELLS): tests/scan/cell_models.py tests/scan/scan_netlist.py flow/settings.tcl
+	@FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/cell_models.py --kit-models $(SCAN_KIT_MODELS) \
+	  --settings flow/settings.tcl --own models/ICGx1_ASAP7_75t_R.sv --out $@
+
+# ----------------------------------------------------------------------------
+# Trace and shift
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) netlist, $(3) stitch log, $(4) folder, $(5) more tracing
+# options. A tracing failure still lets the traced chains shift, so that
+# every chain gets its line. The result is the subshell's exit status.
+define scan_shift
+( mkdir -p $(4); \
+  rm -f $(4)/chains.json $(4)/scan_chains.svh $(4)/scan_dut.sv $(4)/design.f $(4)/sim.log; \
+  status=0; \
+  $(SCAN_TRACE) --level $(1) --netlist $(2) --stitch-log $(3) --out $(4) $(5) \
+    > $(4)/trace.log 2>&1 || status=1; \
+  grep "FAIL\|plain flops off" $(4)/trace.log; \
+  if [ -f $(4)/scan_dut.sv ]; then \
+    { echo $(abspath $(SCAN_CELLS)); \
+      for model in $(abspath $(SCAN_OWN_MODELS)); do echo $$model; done; \
+      echo "-f $(abspath $(4))/design.f"; \
+      echo "-I$(abspath $(4))"; \
+      echo $(abspath tests/scan/psa_scan_tb.sv); } > $(4)/files.f; \
+    start=$$(date +%s); \
+    timeout $(SCAN_TIMEOUT) $(SCAN_SIM) sim -f $(4)/files.f --top psa_scan_tb -nospecify \
+      --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --seed $(SCAN_SEED) \
+      > $(4)/sim.log 2>&1; \
+    simulation=$$?; \
+    [ $$simulation -eq 124 ] && echo "$(1): simulation stopped after $(SCAN_TIMEOUT) s"; \
+    [ $$simulation -eq 0 ] || status=1; \
+    sed -n '/^level /,/scan shift $(1): /p' $(4)/sim.log | sed 's/^ERROR: [^ ]*: //'; \
+    grep -q "^level " $(4)/sim.log || { tail -5 $(4)/sim.log; status=1; }; \
+    grep -q "^scan shift $(1): PASS" $(4)/sim.log || status=1; \
+    echo "$(1): simulated in $$(( $$(date +%s) - start )) s"; \
+  else \
+    status=1; \
+  fi; \
+  if [ $$status -eq 0 ]; then echo "scan-shift $(1): PASS"; else echo "scan-shift $(1): FAIL"; fi; \
+  exit $$status )
+endef
+
+# The top runs with the partitions' netlists in place of their abstracts,
+# so chains 0 to 17 are shifted through the partitions as well. The
+# partitions are traced again for it, so that the top never reads a stale
+# result.
+SCAN_TOP_PARTITIONS := $(SCAN_DIR)/psa_locator/partitions
+
+define scan_shift_top
+( mkdir -p $(SCAN_TOP_PARTITIONS); \
+  $(foreach level,psa_engine psa_frontend,$(SCAN_TRACE) --level $(level) \
+    --netlist $(SCAN_NETLIST_$(level)) --stitch-log $(SCAN_STITCH_LOG_$(level)) \
+    --out $(SCAN_TOP_PARTITIONS)/$(level) > $(SCAN_TOP_PARTITIONS)/$(level).log 2>&1;) \
+  $(call scan_shift,psa_locator,$(SCAN_NETLIST_psa_locator),$(SCAN_STITCH_LOG_psa_locator),$(SCAN_DIR)/psa_locator,\
+    --partition-map tests/scan/partition_chains.txt \
+    --partition $(SCAN_TOP_PARTITIONS)/psa_engine/chains.json \
+    --partition $(SCAN_TOP_PARTITIONS)/psa_frontend/chains.json) )
+endef
+
+scan-shift-engine: $(SCAN_CELLS)
+	@$(call scan_shift,psa_engine,$(SCAN_NETLIST_psa_engine),$(SCAN_STITCH_LOG_psa_engine),$(SCAN_DIR)/psa_engine)
+
+scan-shift-frontend: $(SCAN_CELLS)
+	@$(call scan_shift,psa_frontend,$(SCAN_NETLIST_psa_frontend),$(SCAN_STITCH_LOG_psa_frontend),$(SCAN_DIR)/psa_frontend)
+
+scan-shift-top: $(SCAN_CELLS)
+	@$(scan_shift_top)
+
+# Every level is run, whatever the one before gave.
+scan-shift: $(SCAN_CELLS)
+	@failed=0; \
+	 $(call scan_shift,psa_engine,$(SCAN_NETLIST_psa_engine),$(SCAN_STITCH_LOG_psa_engine),$(SCAN_DIR)/psa_engine) || failed=1; \
+	 $(call scan_shift,psa_frontend,$(SCAN_NETLIST_psa_frontend),$(SCAN_STITCH_LOG_psa_frontend),$(SCAN_DIR)/psa_frontend) || failed=1; \
+	 $(scan_shift_top) || failed=1; \
+	 if [ $$failed -eq 0 ]; then echo "scan-shift: PASS"; else echo "scan-shift: FAIL"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Netlists before routing
+# ----------------------------------------------------------------------------
+
+# Netlists written by OpenROAD from the placed DEFs, for a check before the
+# routed ones exist. They are used only when named, for example
+# SCAN_NETLIST_psa_engine=build/scan/netlists/psa_engine.v.
+SCAN_DEF_psa_engine   ?= build/psa_engine/placed.def
+SCAN_DEF_psa_frontend ?= build/psa_frontend/placed.def
+SCAN_DEF_psa_locator  ?= build/psa_locator/placed.def
+SCAN_BLOCK_LEFS       ?= build/psa_engine/psa_engine.lef build/psa_frontend/psa_frontend.lef
+
+.PHONY: scan-netlists
+
+scan-netlists:
+	@mkdir -p $(SCAN_DIR)/netlists
+	@$(foreach level,psa_engine psa_frontend psa_locator,\
+	  BLOCK_LEFS="$(if $(filter psa_locator,$(level)),$(abspath $(SCAN_BLOCK_LEFS)))" \
+	  NETLIST_DEF=$(SCAN_DEF_$(level)) NETLIST_OUT=$(SCAN_DIR)/netlists/$(level).v FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit tests/scan/write_netlist.tcl > $(SCAN_DIR)/netlists/$(level).log 2>&1 \
+	  || { tail -5 $(SCAN_DIR)/netlists/$(level).log; exit 1; }; \
+	  echo "scan-netlists: $(SCAN_DIR)/netlists/$(level).v";)
+
+# ----------------------------------------------------------------------------
+# Check of the check
+# ----------------------------------------------------------------------------
+
+# A copy of the engine with chain 0 cut, one scan enable of chain 1 tied
+# low, and chains 2 and 3 crossed. It passes only when the check fails on
+# each of the four chains, for its own reason.
+SCAN_BAD := $(SCAN_DIR)/bad
+
+scan-shift-bad: $(SCAN_CELLS)
+	@mkdir -p $(SCAN_BAD)
+	@$(SCAN_TRACE) --level psa_engine --netlist $(SCAN_NETLIST_psa_engine) \
+	   --stitch-log $(SCAN_STITCH_LOG_psa_engine) --out $(SCAN_BAD)/reference > $(SCAN_BAD)/reference.log 2>&1 \
+	 || { cat $(SCAN_BAD)/reference.log; echo "scan-shift-bad: FAIL, the engine's own netlist does not trace"; exit 1; }
+	@$(PYTHON) tests/scan/break_chains.py --netlist $(SCAN_NETLIST_psa_engine) \
+	   --chains $(SCAN_BAD)/reference/chains.json --out $(SCAN_BAD)/psa_engine.v
+	@$(call scan_shift,psa_engine,$(SCAN_BAD)/psa_engine.v,$(SCAN_STITCH_LOG_psa_engine),$(SCAN_BAD)/run) \
+	   > $(SCAN_BAD)/check.log 2>&1; \
+	 status=$$?; \
+	 cat $(SCAN_BAD)/check.log; \
+	 [ $$status -ne 0 ] \
+	 && grep -q "^psa_engine  *scan_in\[0\] .*FAIL: broken after" $(SCAN_BAD)/check.log \
+	 && grep -q "scan flops on no chain" $(SCAN_BAD)/check.log \
+	 && grep -q "^psa_engine  *1  .*FAIL (" $(SCAN_BAD)/check.log \
+	 && grep -q "^psa_engine  *scan_in\[2\] .*FAIL: ends at scan_out\[3\]" $(SCAN_BAD)/check.log \
+	 && grep -q "^psa_engine  *scan_in\[3\] .*FAIL: ends at scan_out\[2\]" $(SCAN_BAD)/check.log \
+	 && grep -q "^scan-shift psa_engine: FAIL" $(SCAN_BAD)/check.log \
+	 && echo "scan-shift-bad: PASS, the check failed on every broken chain" \
+	 || { echo "scan-shift-bad: FAIL, the check did not catch every fault"; exit 1; }
