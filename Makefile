@@ -27,6 +27,9 @@ include tools/synth.mk
 include tools/equiv.mk
 -include tools/pnr.mk
 include model/cases.mk
+include tools/scan.mk
+include tools/checks.mk
+include checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Everything
