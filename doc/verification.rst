@@ -79,8 +79,14 @@ bench never reaches inside the design. A run reads its case from
 ``tests/cases`` with ``$readmemh`` and ends with the line ``BENCH PASS`` or
 ``BENCH FAIL``. Any error fails the run, a missing or unreadable case file
 among them, and the run stops after twenty errors or at its watchdog (400 us
-of simulated time). Every run passes in Verilator, which sign-off uses, and
-in the simulator in four states.
+of simulated time). Every run passes in Verilator, which sign-off uses. In
+the four-state simulator, with every register starting unknown, every run
+fails its first reset check, because ``result_valid`` is unknown in the first
+cycles of the core reset. The port-reset stages after the synchronizer start
+unknown and are cleared only by clock edges, so at power-up a handshake
+output can hold its unknown value for those cycles. With the registers
+started at 0 the runs pass. This is listed as an open weakness of the
+power-up reset, not of a reset in mid-traffic, where every register is known.
 
 ``clk`` takes its period from ``+period_ns`` (0.714 ns when absent) and
 ``reg_clk`` runs at 10 ns with an offset of 3.1 ns. Reset inputs change a
@@ -108,7 +114,9 @@ The link receiver sends the beats of the case's events in file order, with
 random idle cycles between beats. It holds ``event_valid`` and the beat until
 ``event_ready`` takes it. At a core reset it drops the event in flight and
 sends every event again from the first, starting in the first cycle after
-``rst_n`` rises.
+``rst_n`` rises. For the level sweeps of section 3.4 it can also send a case
+event again under a new tag, with its hit mask cleared so that it makes no
+search, and hold a beat back by a given number of idle cycles.
 
 The basis memory accepts requests on ``basis_req_*`` and serves each engine's
 requests in acceptance order on that engine's ``fillN_*``. The first beat of
@@ -151,9 +159,10 @@ by tag and segment against the case's results. Bits 22:21 (engine) are
 ignored and every other bit is compared. A result that matches no expected
 entry, or one already received, fails at once, and an expected result still
 missing when the run ends fails it. Only the results of events that were
-sent are expected. A search whose fill the basis memory faulted is expected
-with status ``FILL_ERROR``, zero coordinates and an all-ones score, and its
-other fields as the case gives them.
+sent are expected, and an event sent again under a new tag is expected with
+the case's results under that tag. A search whose fill the basis memory
+faulted is expected with status ``FILL_ERROR``, zero coordinates and an
+all-ones score, and its other fields as the case gives them.
 
 3.3 Checks in every run
 -----------------------
@@ -192,7 +201,7 @@ and stale beats that the basis memory sent).
 --------
 
 The sign-off runs are listed below, with the review findings that each one
-covers. Together they take about 5 s in Verilator.
+covers. Together they take about 6 s in Verilator.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -235,8 +244,10 @@ covers. Together they take about 5 s in Verilator.
    * - ``+test=malformed``
      - A good event, a short event (100 beats), a long event (160 beats, last
        on beat 159) and a second good event. The bad ones carry new tags.
+       Then the two level sweeps described below.
      - The two good results and no other, ``FE_DROPPED`` = 2,
-       ``FE_EVENTS`` = 2.
+       ``FE_EVENTS`` = 2. Then ``FE_LEVEL`` after every trial of the sweeps,
+       and every result and counter at the end.
      -
    * - ``+test=registers``
      - Reads and writes of every register, writes to read-only and unmapped
@@ -289,6 +300,34 @@ covers. Together they take about 5 s in Verilator.
 In ``reg_reset`` a core reset clears ``TOP_SCRATCH``, so after ``rst_n`` the
 read must give the written value or 0, and after ``reg_rst_n`` alone the
 written value or, for an abandoned write, the value before it.
+
+The ``malformed`` run ends with two sweeps of the event queue's level. The
+cycle in which the front end releases an event's words cannot be seen at the
+ports, so each sweep moves the completion of a later event across it one
+cycle at a time. A trial starts with the queue empty and sends copies of
+the two case events in turn, back to back, each under a tag of its own.
+Searching events keep their hit masks, and blank events have them cleared.
+Only the last beat of the trial is held back, by the gap under test. The
+sweeps are given in the following table.
+
+.. table:: Level sweeps
+
+   =====  ===========================  =======  ==========================================
+   Sweep  Events of a trial            Gaps     Release met by the last completion
+   =====  ===========================  =======  ==========================================
+   1      one searching, one blank     0 to 79  the searching event's, once its search has
+                                                left on ``trace_*``
+   2      two searching, two blank     0 to 31  the first blank event's own
+   =====  ===========================  =======  ==========================================
+
+Once the last beat is in, the queue holds whole events only. ``FE_LEVEL`` is
+therefore read until it gives 0, and every read must be a multiple of 154
+and no higher than the one before. A trial fails when the level has not
+reached 0 within 40 reads, and the sweeps stop at the first failed trial. In
+the RTL the last completion falls on the release at a gap of 48 cycles in
+the first sweep and of 4 cycles in the second, as a probe of the front end
+showed. Both windows must be checked again whenever the preparation latency
+of the front end changes.
 
 3.5 Throughput figure
 ---------------------
@@ -345,7 +384,7 @@ runs of sign-off were not run with this testbench yet.
 ------------------------
 
 Sign-off's mutant check was run on the current RTL with its default draw.
-The bench caught 23 of the 30 mutants drawn over all modules and 15 of the
+The bench caught 22 of the 30 mutants drawn over all modules and 16 of the
 20 drawn in control logic. Every survivor is listed below with the reason
 why no sequence at the top ports shows it, or with what a test would need.
 
@@ -356,6 +395,9 @@ why no sequence at the top ports shows it, or with what a test would need.
    ==============================================  ==============================  =====================================================
    ``psa_engine_control``, ``fine_request``        state bit 3 stuck at 0 in the   Only the unused state code 13 then decodes as
                                                    ``SLOT_COARSE_END`` compare     ``SLOT_COARSE_END``, and no transition reaches it.
+   ``psa_frontend_control``, ``core_energy_q``     bit 2 inverted in the arm that  Only the returns of energy beats 1 to 4 take that arm.
+                                                   keeps the value while the       They come before beat 5, which loads the register
+                                                   event's energies return         again before its first use.
    ``psa_engine_trace_queue``, ``wait_head_q``     bit 2 stuck at 0 in the wrap    The pointer wraps at 9 and never holds 13, the only
                                                    compare                         value that the change affects.
    ``psa_request_arbiter``, ``coarse``             phase compare stuck at 1        ``coarse`` is used only when no fine request is
@@ -378,15 +420,12 @@ why no sequence at the top ports shows it, or with what a test would need.
                                                    decode                          event completes in the cycle of a release. The
                                                                                    port rules allow it, so only a cycle-exact model
                                                                                    could tell.
-   ``psa_frontend_input``, ``used_q``              release ignored when an event   Observable: ``FE_LEVEL`` stays high after the drain.
-                                                   completes                       It needs a completion in the exact cycle of a
-                                                                                   release, which no run produces yet.
    ==============================================  ==============================  =====================================================
 
-The first seven make the all-modules bar of 26 out of reach for this draw,
-whatever the tests do, unless the check's own proof settles them. The last
-one is the only survivor that a test can catch. It needs the link to end an
-event in the cycle in which the front end releases an earlier one. That
-cycle is internal, so a test has to sweep the gap before the last beat one
-cycle at a time with the event queue full. No such test exists yet.
+The first eight make the all-modules bar of 26 out of reach for this draw,
+whatever the tests do, unless the check's own proof settles them. The
+used-entry count that ignored a release in the cycle of a completion was
+the one survivor in reach of a test. The level sweeps of the ``malformed``
+run (section 3.4) now catch it, because ``FE_LEVEL`` then stays at 154 after
+the trial with a gap of 48 cycles.
 

@@ -594,10 +594,77 @@ module psa_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Queue level across a release
+  // --------------------------------------------------------------------------
+
+  localparam int OUTPUT_GAPS = 80;
+  localparam int BLANK_GAPS  = 32;
+  localparam int LEVEL_READS = 40;
+
+  int copies_sent;
+
+  // Once the link has sent its last beat, the queue holds whole events only,
+  // so FE_LEVEL can only fall, in steps of one event, and must reach 0.
+  task automatic drain_level(int gap, int events, output bit empty);
+    logic [31:0] level;
+    logic [31:0] previous;
+
+    empty    = 1'b0;
+    previous = 32'(events * EVENT_BEATS);
+    for (int r = 0; r < LEVEL_READS; r++) begin
+      read_register({PART_FRONTEND, FE_LEVEL}, level);
+      if (level % EVENT_BEATS != 0 || level > previous) begin
+        fail($sformatf("gap %0d: FE_LEVEL reads %0d after %0d", gap, level, previous));
+        return;
+      end
+      if (level == 0) begin
+        empty = 1'b1;
+        return;
+      end
+      previous = level;
+    end
+    fail($sformatf("gap %0d: FE_LEVEL stays at %0d with every event sent", gap, previous));
+  endtask
+
+  // A trial sends events with searches, then blank events with the hit mask
+  // cleared, back to back, and holds its last beat back by the gap. Every
+  // trial starts with the queue empty, so its releases fall in the same
+  // cycles each time, and the sweep moves the last completion across each
+  // release that lies within the window.
+  task automatic sweep_level(int searching, int blank, int gaps, output bit empty);
+    logic [15:0] tag;
+    int          trials;
+
+    u_link.idle_percent = 0;
+    empty  = 1'b1;
+    trials = 0;
+    for (int gap = 0; gap < gaps && empty; gap++) begin
+      trials++;
+      u_link.clear_stream();
+      for (int k = 0; k < searching + blank; k++) begin
+        tag = 16'h7000 + 16'(copies_sent);
+        copies_sent++;
+        u_link.append_copy(k % 2, tag, k < searching, k == searching + blank - 1 ? gap : 0);
+        if (k < searching)
+          u_results.expect_copy(u_link.event_tag(k % 2), tag);
+        events_queued++;
+      end
+
+      while (!u_link.finished())
+        @(posedge clk);
+      drain_level(gap, searching + blank, empty);
+    end
+    $display("level sweep, %0d searching and %0d blank events a trial: %0d of %0d gaps run",
+             searching, blank, trials, gaps);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Malformed events
   // --------------------------------------------------------------------------
 
   task automatic test_malformed();
+    bit empty;
+
     load_case(case_name);
     u_link.idle_percent        = 10;
     u_results.ready_percent    = 80;
@@ -617,6 +684,13 @@ module psa_tb;
     wait_results(search_budget(u_results.expected_count));
 
     check_counters(2, 2, 1'b1);
+
+    // Last completion swept across an output release, then a blank event's
+    sweep_level(1, 1, OUTPUT_GAPS, empty);
+    if (empty)
+      sweep_level(2, 2, BLANK_GAPS, empty);
+    wait_results(search_budget(u_results.pending_count()));
+    check_counters(events_queued, 2, 1'b1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1075,6 +1149,7 @@ module psa_tb;
     rst_n         = 1'b1;
     reg_rst_n     = 1'b1;
     events_queued = 0;
+    copies_sent   = 0;
     config_count  = 0;
     poll_stop     = 1'b0;
     poll_reads    = 0;

@@ -26,6 +26,7 @@ module psa_tb_link
 
   logic [131:0] file_beats [0:FILE_BEATS];
   logic [128:0] stream     [0:STREAM_BEATS-1];
+  int           stream_gap [0:STREAM_BEATS-1];
 
   int file_beat_count;
   int file_event_count;
@@ -40,6 +41,7 @@ module psa_tb_link
   int errors;
   bit holding;
   bit in_event;
+  int idle_run;
 
   initial begin
     event_valid      = 1'b0;
@@ -55,6 +57,7 @@ module psa_tb_link
     errors           = 0;
     holding          = 1'b0;
     in_event         = 1'b0;
+    idle_run         = 0;
   end
 
   task automatic load(string path);
@@ -104,13 +107,15 @@ module psa_tb_link
   // Stream building
   // --------------------------------------------------------------------------
 
-  task automatic append_beat(logic [127:0] data, logic last);
+  // The link stays idle for gap cycles before it offers the beat.
+  task automatic append_beat(logic [127:0] data, logic last, int gap = 0);
     if (stream_length >= STREAM_BEATS) begin
       $display("ERROR link: stream full");
       errors++;
       return;
     end
-    stream[stream_length] = {last, data};
+    stream[stream_length]     = {last, data};
+    stream_gap[stream_length] = gap;
     stream_length++;
   endtask
 
@@ -132,6 +137,24 @@ module psa_tb_link
     end
   endtask
 
+  // A file event under a new tag, with its hit mask kept or cleared and its
+  // last beat held back by last_gap idle cycles.
+  task automatic append_copy(int event_index, logic [15:0] tag, bit keep_hits, int last_gap);
+    logic [127:0] data;
+    int           beats;
+
+    beats = event_length[event_index];
+    for (int b = 0; b < beats; b++) begin
+      data = file_beat(event_index, b);
+      if (b == 0) begin
+        data[15:0] = tag;
+        if (!keep_hits)
+          data[32 +: SEGMENTS] = '0;
+      end
+      append_beat(data, b == beats - 1, b == beats - 1 ? last_gap : 0);
+    end
+  endtask
+
   // A core reset drops the event in flight, so the stream restarts from the
   // first beat and the bench re-arms every expected result.
   task automatic restart();
@@ -139,8 +162,20 @@ module psa_tb_link
     position = 0;
     holding  = 1'b0;
     in_event = 1'b0;
+    idle_run = 0;
     event_valid = 1'b0;
     event_last  = 1'b0;
+  endtask
+
+  // Once every beat has gone, the stream starts again from its first entry.
+  task automatic clear_stream();
+    if (!finished()) begin
+      $display("ERROR link: stream cleared with %0d beats still to send", stream_length - position);
+      errors++;
+      return;
+    end
+    stream_length = 0;
+    position      = 0;
   endtask
 
   function automatic bit finished();
@@ -168,8 +203,13 @@ module psa_tb_link
     end
 
     if (!holding) begin
-      if (position < stream_length && !pause && ($urandom % 100) >= idle_percent) begin
-        holding = 1'b1;
+      if (position < stream_length && !pause && idle_run < stream_gap[position]) begin
+        idle_run++;
+        event_valid <= 1'b0;
+        event_last  <= 1'b0;
+      end else if (position < stream_length && !pause && ($urandom % 100) >= idle_percent) begin
+        holding  = 1'b1;
+        idle_run = 0;
         event_valid <= 1'b1;
         event_data  <= stream[position][127:0];
         event_last  <= stream[position][128];

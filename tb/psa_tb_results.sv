@@ -120,6 +120,29 @@ module psa_tb_results
     return count;
   endfunction
 
+  // A file event sent again under a new tag is expected with the file's
+  // results, each carrying the new tag.
+  task automatic expect_copy(logic [15:0] file_tag, logic [15:0] tag);
+    logic [127:0] entry;
+    int           count;
+
+    count = expected_count;
+    for (int i = 0; i < count; i++) begin
+      entry = expected_result(i);
+      if (entry[RES_TAG_LSB +: 16] == file_tag) begin
+        if (expected_count >= RESULT_LIMIT) begin
+          $display("ERROR results: no room to expect tag %04h", tag);
+          errors++;
+          return;
+        end
+        entry[RES_TAG_LSB +: 16]     = tag;
+        expected[expected_count + 1] = entry;
+        expected_count++;
+      end
+    end
+    arm_tag(tag);
+  endtask
+
   // After a core reset every result is expected once more.
   task automatic restart();
     for (int i = 0; i < RESULT_LIMIT; i++)
