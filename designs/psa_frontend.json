@@ -5,6 +5,7 @@
     "rtl/common/psa_sram_256x128.sv",
     "rtl/common/psa_clock_gate.sv",
     "rtl/common/psa_sync.sv",
+    "rtl/common/psa_test_mux.sv",
     "rtl/common/psa_reset_sync.sv",
     "rtl/frontend/psa_frontend_input.sv",
     "rtl/frontend/psa_frontend_queue.sv",

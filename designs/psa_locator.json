@@ -6,6 +6,7 @@
     "rtl/common/psa_sram_64x256.sv",
     "rtl/common/psa_clock_gate.sv",
     "rtl/common/psa_sync.sv",
+    "rtl/common/psa_test_mux.sv",
     "rtl/common/psa_scan_stage.sv",
     "rtl/common/psa_reset_sync.sv",
     "rtl/engine/psa_engine_lane.sv",

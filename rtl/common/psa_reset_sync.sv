@@ -46,8 +46,20 @@ module psa_reset_sync #(
 
   // Port reset leads the internal reset by one edge, so a handshake register
   // cleared by it is low from the edge at which the internal reset asserts.
-  assign port_level_n = test_mode ? rst_n : hold_n[0];
-  assign level_n      = test_mode ? rst_n : hold_n[1];
+  psa_test_mux u_port_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_n),
+    .func_value (hold_n[0]),
+    .value      (port_level_n)
+  );
+
+  psa_test_mux u_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_n),
+    .func_value (hold_n[1]),
+    .value      (level_n)
+  );
+
   assign port_reset   = !port_level_n;
   assign reset        = !level_n;
 

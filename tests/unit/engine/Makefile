@@ -15,6 +15,7 @@ PACKAGE := $(BUILD)/psa_pkg.sv
 
 RTL := \
   $(ROOT)/rtl/common/psa_clock_gate.sv \
+  $(ROOT)/rtl/common/psa_test_mux.sv \
   $(ROOT)/rtl/common/psa_reset_sync.sv \
   $(ROOT)/rtl/common/psa_sram_256x128.sv \
   $(ROOT)/rtl/common/psa_sram_64x256.sv \
@@ -33,7 +34,8 @@ RTL := \
 MODELS := \
   $(ROOT)/models/fakeram_256x128.sv \
   $(ROOT)/models/fakeram7_64x256.sv \
-  $(ROOT)/models/ICGx1_ASAP7_75t_R.sv
+  $(ROOT)/models/ICGx1_ASAP7_75t_R.sv \
+  $(ROOT)/models/AO22x1_ASAP7_75t_R.sv
 
 BENCH := $(ROOT)/tests/unit/engine/tb_psa_engine.sv
 

@@ -30,7 +30,8 @@ fi
 # Unit test with stand-in partitions
 if ! verilator --binary --timing -j "$threads" --timescale 1ps/1ps --top-module top_unit_tb \
        -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/obj" \
-       rtl/psa_pkg.sv rtl/common/psa_sync.sv rtl/common/psa_reset_sync.sv rtl/common/psa_scan_stage.sv \
+       rtl/psa_pkg.sv rtl/common/psa_sync.sv rtl/common/psa_test_mux.sv rtl/common/psa_reset_sync.sv rtl/common/psa_scan_stage.sv \
+       models/AO22x1_ASAP7_75t_R.sv \
        $here/stand_in_engine.sv $here/stand_in_frontend.sv rtl/top/*.sv $here/top_unit_tb.sv \
        > "$out/build.log" 2>&1; then
   echo "FAIL unit test build (see $out/build.log)"
