@@ -53,6 +53,13 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# The test-mode selects are single kit cells, kept as they stand so that
+# their function is not merged into a mux with a consensus term.
+set test_selects [get_cells -quiet -hierarchical *u_ao22]
+if {[llength $test_selects]} {
+  set_dont_touch $test_selects
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
