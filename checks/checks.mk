@@ -34,3 +34,31 @@ slvt-share-bad:
 	 [ $${PIPESTATUS[0]} -eq 1 ] \
 	 && grep -q "^psa_engine .* FAIL$$" $(SLVT_BAD)/check.log \
 	 && echo "slvt-share-bad: the check failed as expected"
+
+# ----------------------------------------------------------------------------
+# Layout results
+# ----------------------------------------------------------------------------
+
+# Negative slack or a router violation at any routed level fails, unless
+# signoff/pending lists it.
+LAYOUT_RESULT_LEVELS := psa_engine psa_frontend psa_locator
+
+.PHONY: layout-results layout-results-bad
+
+OWN_CHECKS += layout-results
+
+layout-results:
+	@$(PYTHON) checks/layout_results.py --pending signoff/pending \
+	  $(foreach level,$(LAYOUT_RESULT_LEVELS),$(level)=build/$(level)/final.log)
+
+# A copy of the engine's log with its result turned negative and one router
+# violation. The target passes only if the check fails on it.
+layout-results-bad:
+	@mkdir -p $(CHECKS_DIR)/layout_bad
+	@sed 's/^Final: setup .*/Final: setup -3.0 ps, hold 1.0 ps, router violations 1/' \
+	  build/psa_engine/final.log > $(CHECKS_DIR)/layout_bad/final.log
+	@$(PYTHON) checks/layout_results.py --pending signoff/pending \
+	  psa_engine=$(CHECKS_DIR)/layout_bad/final.log | tee $(CHECKS_DIR)/layout_bad/check.log; \
+	 [ $${PIPESTATUS[0]} -eq 1 ] \
+	 && grep -q "negative slack, router violations" $(CHECKS_DIR)/layout_bad/check.log \
+	 && echo "layout-results-bad: the check failed as expected"

@@ -96,9 +96,8 @@ foreach entry $sram_pins {
     error "clock: no leaf buffer for [[$pin getInst] getName]"
   }
 
-  set name   "sram_clock_$index"
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
-  set output [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$index"]
+  set output [odb::dbNet_create $block "sram_clock_$index"]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $output
@@ -124,6 +123,11 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The scan-enable tree was kept whole through placement. Its slew and load
+# are repaired from here on like any other net.
+unset_dont_touch [get_cells -quiet scan_enable_buffer_*]
+unset_dont_touch [get_nets -quiet {scan_en scan_enable_*}]
 
 estimate_parasitics -placement
 repair_clock_nets

@@ -27,9 +27,9 @@ if {[info exists ::env(STAGE_HOOK)]} {
 # ----------------------------------------------------------------------------
 
 extract_parasitics -for_timing
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
-puts "Routed: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -72,3 +72,16 @@ report_clock_skew
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+# The router's checker counts what is left on the written design.
+detailed_route -check_only -output_drc $build_dir/final_drc_check.rpt
+set channel [open $build_dir/final_drc_check.rpt]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "Final: setup %.1f ps, hold %.1f ps, router violations %d" $setup_slack $hold_slack $violations]

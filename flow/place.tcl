@@ -48,6 +48,10 @@ source $flow_dir/scan_stitch.tcl
 
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
 
+# The test-mode selects stay single cells, so that repair does not merge
+# them into logic where the functional mode no longer cuts the raw reset.
+set_dont_touch [get_cells -hierarchical *u_ao22]
+
 # Sign-off asks for a buffer at every port that switches.
 buffer_ports -inputs -outputs
 

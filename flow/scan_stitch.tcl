@@ -197,12 +197,14 @@ foreach inst $enable_order {
   lappend loads $iterm
 }
 
+# Above the leaves the buffers lie far apart, so they take fewer loads.
 set depth 0
-while {[llength $loads] > $scan_enable_fanout} {
+set fanout $scan_enable_fanout
+while {[llength $loads] > $fanout} {
   incr depth
   set drivers {}
-  for {set first 0} {$first < [llength $loads]} {incr first $scan_enable_fanout} {
-    set group [lrange $loads $first [expr {$first + $scan_enable_fanout - 1}]]
+  for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+    set group [lrange $loads $first [expr {$first + $fanout - 1}]]
     set name  "scan_enable_${depth}_[llength $drivers]"
     set net   [odb::dbNet_create $block $name]
     set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${depth}_[llength $drivers]"]
@@ -221,6 +223,7 @@ while {[llength $loads] > $scan_enable_fanout} {
     lappend drivers [$buffer findITerm A]
   }
   set loads $drivers
+  set fanout $scan_enable_upper_fanout
 }
 foreach iterm $loads {
   $iterm connect $scan_enable

@@ -147,7 +147,8 @@ set scan_swap {
 
 # Chains zig-zag through bands of this depth along their stripes.
 set scan_band_height              10.0
-set scan_enable_fanout            32
+set scan_enable_fanout            16
+set scan_enable_upper_fanout      8
 set scan_enable_buffer            BUFx4f_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
