@@ -40,10 +40,6 @@ foreach box $::env(SYNTH_BLACKBOXES) {
   lappend read_options -blackbox $box
 }
 
-# The reset synchronizers stay whole, with their own ports, so that the raw
-# reset ends inside them and their bypass is not merged into other logic.
-set_keep_hierarchy -ports psa_reset_sync
-
 read_rtl {*}$read_options {*}$::env(SYNTH_FILES)
 link_design $top
 
@@ -54,7 +50,11 @@ if {[llength $clock_gates]} {
 }
 
 # The test-mode selects are single kit cells, kept as they stand so that
-# their function is not merged into a mux with a consensus term.
+# their function is not merged into a mux with a consensus term. The raw
+# reset then ends at them and at the synchronizers' clear pins, and the
+# synchronizers need no border of their own. Kept whole, a synchronizer was
+# built without the case value of test_mode, and its bypass path left the
+# clock out of reach for the whole level.
 set test_selects [get_cells -quiet -hierarchical *u_ao22]
 if {[llength $test_selects]} {
   set_dont_touch $test_selects
