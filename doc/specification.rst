@@ -536,7 +536,8 @@ edge as mirrored pairs.
 
 Partitions route on M1 to M6, with supply pins as M6 straps. The top routes
 on M1 to M7, joins the partitions with M7 straps and has its own mesh on M8
-and M9.
+and M9. The M5 straps stand 2.7 um apart, since at 5.4 um the engine's drop
+reached 1.13% beside a clock buffer of its lanes.
 
 11 Clocking
 ===========

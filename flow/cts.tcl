@@ -61,6 +61,28 @@ proc pin_centre {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A leaf buffer serves only if buffers and inverters alone lead from it up
+# to the SRAM's own clock net. One behind a clock gate would gate the SRAM.
+proc on_clock_net {buffer clock_net} {
+  set net [[$buffer findITerm A] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {$net eq $clock_net} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![is_flop [$inst getMaster]]} {
@@ -85,6 +107,9 @@ foreach entry $sram_pins {
   set best ""
   set best_distance 0
   foreach buffer [dict values $leaf_buffers] {
+    if {![on_clock_net $buffer $net]} {
+      continue
+    }
     lassign [pin_centre $buffer] x y
     set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $gap < $best_distance} {

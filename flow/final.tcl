@@ -41,7 +41,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold  -hold_margin  $eco_hold_margin
   detailed_placement
   global_route -end_incremental

@@ -99,7 +99,7 @@ set tap_distance                  25.0
 set rail_width                    0.018
 set m5_strap_width                0.120
 set m5_strap_spacing              0.072
-set m5_strap_pitch                5.4
+set m5_strap_pitch                2.7
 set m6_strap_width                0.288
 set m6_strap_spacing              0.096
 set m6_strap_pitch                5.4
