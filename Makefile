@@ -6,6 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 4
 SIGNOFF ?= signoff
+SIGNOFF_RECORD ?=
 
 SYNTH_THREADS := $(THREADS)
 
@@ -30,6 +31,7 @@ include model/cases.mk
 include tools/scan.mk
 include tools/checks.mk
 include checks/checks.mk
+include tools/flat.mk
 
 # ----------------------------------------------------------------------------
 # Everything
@@ -103,10 +105,12 @@ early: synth
 
 # The levels run one at a time, partitions first, because the top reads
 # their reports and a whole run takes most of the machine's memory.
+# SIGNOFF_RECORD=--record renews the figures in runs/signoff.csv, which a
+# whole run holds the layout to.
 signoff: layout
 	@failed=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_RECORD) \
 	    --out build/$$level/signoff || failed=1; \
 	done; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) || failed=1;) \

@@ -62,7 +62,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=basic"
+      "+test=workload",
+      "+test=basic",
+      "+test=twohit",
+      "+test=lowenergy",
+      "+test=edges",
+      "+test=weights",
+      "+test=malformed",
+      "+test=registers",
+      "+test=core_reset +case=workload",
+      "+test=fill_errors +case=workload",
+      "+test=reg_reset +case=basic",
+      "+test=read_crossing"
     ],
     "instance": "dut.u_engine0"
   },

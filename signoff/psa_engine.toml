@@ -89,6 +89,25 @@ lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["models/fakeram7_64x256.sv"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["basis_req_data[30]", "basis_req_data[31]", "result_data[21]", "result_data[22]",
+          "result_data[0]", "result_data[1]", "result_data[2]", "result_data[3]", "result_data[4]", "result_data[5]", "result_data[6]", "result_data[7]", "result_data[8]", "result_data[9]", "result_data[10]", "result_data[11]", "result_data[12]", "result_data[13]", "result_data[14]", "result_data[15]", "result_data[16]"]
+reason = "the engine field of requests and results is filled in by the top, and result bits 16 to 0 are reserved as 0 (interface document, sections 6 and 7)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["search_data[12]", "search_data[13]", "search_data[14]", "search_data[15]",
+          "search_data[28]", "search_data[29]", "search_data[30]", "search_data[31]",
+          "search_data[44]", "search_data[45]", "search_data[46]", "search_data[47]",
+          "search_data[60]", "search_data[61]", "search_data[62]", "search_data[63]",
+          "search_data[76]"]
+reason = "sign-extension bits of the 12-bit samples in their 16-bit containers, which the header beat does not use either (interface document, section 5)"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
