@@ -31,7 +31,7 @@ foreach {layer share} $routing_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }
 
-global_route -congestion_report_file $build_dir/congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/congestion.rpt -congestion_iterations 100 -verbose
 
 # ----------------------------------------------------------------------------
 # Repair on the routes
