@@ -29,18 +29,20 @@ if {[info exists ::env(STAGE_HOOK)]} {
 extract_parasitics -for_timing
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+set limits      [limit_violations]
+puts [format "Routed: setup %.1f ps, hold %.1f ps, %d slew and load violations" $setup_slack $hold_slack $limits]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only a design that misses is touched. Fillers leave room for the new
-# cells, the edited nets are routed again, and the fillers come back.
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Only a design that misses its timing or a slew or load limit is touched.
+# Fillers leave room for the new cells, the edited nets are routed again,
+# and the fillers come back.
+if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_design_all_modes $slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold  -hold_margin  $eco_hold_margin
   detailed_placement

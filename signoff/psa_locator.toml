@@ -60,10 +60,23 @@ model = ["models/fakeram7_64x256.sv"]
 # ----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_engine*.rst_n", "u_frontend.rst_n"]
+modes  = ["func"]
+reason = "each partition takes rst_n into its own three-stage synchronizer, which the partition's own sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "core reset, asserted asynchronously and released through each level's own synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_engine*.result_data[0]", "u_engine*.result_data[1]", "u_engine*.result_data[2]", "u_engine*.result_data[3]", "u_engine*.result_data[4]", "u_engine*.result_data[5]", "u_engine*.result_data[6]", "u_engine*.result_data[7]", "u_engine*.result_data[8]", "u_engine*.result_data[9]", "u_engine*.result_data[10]", "u_engine*.result_data[11]", "u_engine*.result_data[12]", "u_engine*.result_data[13]", "u_engine*.result_data[14]", "u_engine*.result_data[15]", "u_engine*.result_data[16]"]
+to     = ["u_spine*.u_local.entry_q"]
+reason = "reserved result bits, which every engine ties to 0, so its timing view gives them no arc (interface document, section 7)"
 
 [[crossing]]
 scheme = "reset"
