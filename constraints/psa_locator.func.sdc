@@ -92,6 +92,11 @@ set_output_delay {*}$register -min 0   [get_ports {scan_out[20]}]
 # rst_n reach the synchronizer of every partition along the strip.
 set_max_delay -ignore_clock_latency 714  -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# The partitions' views carry no arc for rst_n, so the top bounds the wire
+# to their pins itself, with the 300 ps that each partition keeps inside.
+set_max_delay -ignore_clock_latency 414  -from [get_ports rst_n] \
+  -to [get_pins {u_engine*/rst_n u_frontend/rst_n}]
 set_max_delay -ignore_clock_latency 714  -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 

@@ -102,12 +102,13 @@ table.
 
 ``rst_n`` and ``reg_rst_n`` assert asynchronously, so in functional mode
 each is bounded by a maximum delay from its port and has no hold check. At
-the top ``rst_n`` has one core cycle (714 ps) to reach every partition's
-pin, which includes the partition's own 300 ps. The paths from a reset
-port through the synchronizer's test bypass to register data pins and
-clock-gate enables are false in functional mode, because the bypass is
-held off there. In shift mode both resets reach the logic through the
-bypass and are timed as plain inputs.
+the top ``rst_n`` has one core cycle (714 ps) to reach every synchronizer,
+of which each partition keeps 300 ps inside, so the top bounds the wire to
+the partition pins at 414 ps. The partitions' timing views carry no arc for
+``rst_n``, so only this bound and flat timing hold that wire. The paths
+from a reset port through the synchronizer's test bypass to register data
+pins and clock-gate enables are false in functional mode, because the
+bypass is held off there. Shift mode holds both resets inactive.
 
 Between ``clk`` and ``reg_clk`` every path is bounded, with no hold check.
 The bounds are given in the following table.
