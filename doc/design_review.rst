@@ -176,3 +176,44 @@ reference model.
        register outputs move only at their own clock edges, also when a
        reset falls between edges. It fails on a copy of the reset
        synchronizer whose output is taken from the cleared stage.
+
+3 Changes from the layout runs
+==============================
+
+The first runs to GDS led to two changes of the architecture. Each was
+worked through its failing case as the findings above, and each row gives
+the run that found it.
+
+.. list-table:: Changes after the first layout runs
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - In functional mode the scan inputs are timed at 285 ps. The wire to
+       engine 0 takes about 300 ps more, and the chain head's hold repair
+       for a minimum delay of 0 took the rest of the cycle, so the top
+       missed by 56 ps (runs P2 and P4).
+     - moderate
+     - Each engine chain passes a plain register (``psa_scan_stage``)
+       beside the top's scan pins on its way in and out, so the wire has a
+       cycle of its own (specification, section 2.2). The engine's
+       functional scan budget is 400 ps.
+     - The top's unit test of the chain mapping, the scan shift check
+       (``make scan-shift``) through the stages, and the top's sign-off
+       timing.
+   * - L2
+     - Synthesis built each synchronizer's test bypass as an OA222 with the
+       consensus term of ``rst_n`` and the plain stage, which stays
+       sensitive to ``rst_n`` with ``test_mode`` at 0. The raw reset then
+       reached 1,214 flops and clock-gate enables in functional mode
+       (sign-off crossing check, first engine run).
+     - serious
+     - The bypass is one kept AO22 cell of the kit behind the wrapper
+       ``psa_test_mux``, which the case value of ``test_mode`` cuts.
+     - Sign-off crossing check at each level, and the equivalence of each
+       routed netlist with ``test_mode`` left free.
