@@ -309,7 +309,7 @@ proc scan_loads {net {depth 0}} {
     set pin  [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend loads [list flop $inst]
-    } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       lappend loads {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
     }
   }

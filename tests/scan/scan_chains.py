@@ -12,7 +12,7 @@ import sys
 from scan_netlist import Netlist, NetlistError, flow_settings, read_lefs
 
 BUFFER = re.compile(r"^(BUF|HB\d)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 FLOP = re.compile(r"^(DFF|SDF)")
