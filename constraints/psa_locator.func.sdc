@@ -91,19 +91,22 @@ set_output_delay {*}$register -min 0   [get_ports {scan_out[20]}]
 # each is bounded from its port and has no hold check. One core cycle lets
 # rst_n reach the synchronizer of every partition along the strip.
 set_max_delay -ignore_clock_latency 714  -from [get_ports rst_n]
+# No hold check on the asynchronous core reset
 set_false_path -hold -from [get_ports rst_n]
 
 # The partitions' views carry no arc for rst_n, so the top bounds the wire
 # to their pins itself, with the 300 ps that each partition keeps inside.
 set_max_delay -ignore_clock_latency 414  -from [get_ports rst_n] \
   -to [get_pins {u_engine*/rst_n u_frontend/rst_n}]
+
+# The register reset has one core cycle to the east column.
 set_max_delay -ignore_clock_latency 714  -from [get_ports reg_rst_n]
+# No hold check on the asynchronous register reset
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# Functional mode holds the test bypass of every reset synchronizer off,
-# but synthesis merges the bypass into gates where that case value no
-# longer cuts the reset ports, so their paths through it to data pins are
-# false here. Shift mode times them.
+# An asserted reset passes a synchronizer's cleared stages to the data pins
+# of the stages after them, which is the synchronizer's own job and no
+# timed path. The test bypass is held off in this mode.
 set_false_path -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins]
 
 # ----------------------------------------------------------------------------
@@ -115,10 +118,12 @@ set_false_path -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins
 # a cycle of the request, which takes two more cycles to pass its
 # synchronizer and edge detector.
 set_max_delay -ignore_clock_latency 4714 -from [get_clocks reg_clk] -to [get_clocks clk]
+# No hold check across the asynchronous clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # The core loads its read data before it raises the acknowledge, which
 # spends two reg_clk cycles in its synchronizer. One core cycle is enough
 # for the read data and the acknowledge to reach the register column.
 set_max_delay -ignore_clock_latency 714 -from [get_clocks clk] -to [get_clocks reg_clk]
+# No hold check across the asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

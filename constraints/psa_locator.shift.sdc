@@ -74,6 +74,10 @@ set_output_delay {*}$register -min 0    [get_ports {reg_ack reg_rdata[*] scan_ou
 # still there. They keep the functional bound on the wires, one core
 # cycle past the port budget.
 set_max_delay -ignore_clock_latency 2714 -from [get_clocks reg_clk] -to [get_clocks clk]
+# No hold check across the asynchronous clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# The read data and acknowledge keep one core cycle to the register column.
 set_max_delay -ignore_clock_latency 714 -from [get_clocks clk] -to [get_clocks reg_clk]
+# No hold check across the asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
