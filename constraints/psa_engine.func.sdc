@@ -85,13 +85,12 @@ set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
 # ----------------------------------------------------------------------------
 
 # rst_n asserts asynchronously at the synchronizer's clear pins, so it is
-# bounded from the pin and has no hold check.
+# bounded from the pin.
 set_max_delay -ignore_clock_latency 300 -from [get_ports rst_n]
+# No hold check on the asynchronous reset
 set_false_path -hold -from [get_ports rst_n]
 
-# Functional mode holds the synchronizer's test bypass off, but synthesis
-# merges the bypass into gates where that case value no longer cuts rst_n,
-# so its paths through it to data pins and clock-gate enables are false
-# here. Shift mode times them.
+# An asserted reset passes the synchronizer's cleared stages to the data
+# pins of the stages after them, which is the synchronizer's own job and no
+# timed path. The test bypass is held off in this mode.
 set_false_path -from [get_ports rst_n] -to [all_registers -data_pins]
-set_false_path -from [get_ports rst_n] -to [get_pins -hierarchical *u_icg/ENA]

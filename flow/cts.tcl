@@ -156,7 +156,7 @@ unset_dont_touch [get_nets -quiet {scan_en scan_enable_*}]
 
 estimate_parasitics -placement
 repair_clock_nets
-repair_design_all_modes $slew_margin
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement

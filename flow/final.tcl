@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings_route.tcl
+source $flow_dir/repair.tcl
 
 read_db $build_dir/routed.odb
 set ::clock_tree_built 1
@@ -36,13 +37,17 @@ puts [format "Routed: setup %.1f ps, hold %.1f ps, %d slew and load violations" 
 # Repair
 # ----------------------------------------------------------------------------
 
+# Slews are kept this share (percent) under their limits, as a margin for
+# sign-off's own extraction.
+set eco_slew_margin 20
+
 # Only a design that misses its timing or a slew or load limit is touched.
 # Fillers leave room for the new cells, the edited nets are routed again,
 # and the fillers come back.
 if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
   remove_fillers
   global_route -start_incremental
-  repair_design_all_modes $slew_margin
+  repair_design_all_modes $eco_slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold  -hold_margin  $eco_hold_margin
   detailed_placement

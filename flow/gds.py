@@ -63,5 +63,8 @@ for cell in top.each_cell():
 if missing:
     sys.exit(f"gds: no layout for {' '.join(sorted(missing))}")
 
-top.write(out_file)
+# No time stamps, so that the same layout gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+top.write(out_file, save)
 print(f"gds: {out_file} with {top.cells()} cells")

@@ -42,7 +42,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
-repair_design_all_modes $slew_margin
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement

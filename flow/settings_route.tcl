@@ -24,10 +24,6 @@ set clock_routing_layers(psa_locator)  M4-M7
 set setup_margin                  5
 set hold_margin                   10
 
-# Repair keeps slews this share (percent) under their limits, as a margin
-# for sign-off's own extraction.
-set slew_margin                   20
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

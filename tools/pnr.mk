@@ -57,7 +57,7 @@ ROUTE_INPUTS     := $(COMMON_INPUTS) flow/settings_route.tcl
 CTS_INPUTS        = $(ROUTE_INPUTS) flow/cts.tcl tools/pnr_cts.tcl constraints/$*.func.sdc build/$*/placed.odb
 GROUTE_INPUTS     = $(ROUTE_INPUTS) flow/groute.tcl tools/pnr_groute.tcl constraints/$*.func.sdc build/$*/cts.odb
 DROUTE_INPUTS     = $(ROUTE_INPUTS) flow/droute.tcl tools/pnr_droute.tcl constraints/$*.func.sdc build/$*/groute.odb
-FINAL_INPUTS      = $(ROUTE_INPUTS) flow/final.tcl tools/pnr_final.tcl constraints/$*.func.sdc build/$*/routed.odb
+FINAL_INPUTS      = $(ROUTE_INPUTS) flow/repair.tcl flow/final.tcl tools/pnr_final.tcl constraints/$*.func.sdc build/$*/routed.odb
 
 build/%/floorplan.stamp: FORCE | build/%/synth.v
 	$(call stamp,$(FLOORPLAN_INPUTS))
