@@ -54,3 +54,16 @@ The top's two scan-input misses stay open: the wire from the test pins to
 ``scan_in`` budget of 500 ps of input delay does not hold at its farthest
 position. The budget set of the RTL freeze has to give the engine's scan
 inputs the arrival that this wire allows.
+
+4 Later finding
+===============
+
+The same head order came back in run P4, and the same front-end chain
+stopped the check after 2,797 flops. There the stop was traced in the
+routed database: repair had put a ``CKINVDCx20`` as a data inverter behind
+the flop's ``QN``, and both the floorplan check and the scan trace followed
+only cells named ``BUF``, ``INV`` and ``HB``. The chain itself was whole.
+Both checks now follow ``CKINV`` cells too (commit 7b72c88), and the
+scan shift simulation shifts every chain of every level with the nearest
+flop at each head. The revert above therefore rested on a fault of the
+check, not of the stitching.
