@@ -31,7 +31,9 @@ extract_parasitics -for_timing
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e12}]
 set limits      [limit_violations]
-puts [format "Routed: setup %.1f ps, hold %.1f ps, %d slew and load violations" $setup_slack $hold_slack $limits]
+set bare        [llength [bare_ports]]
+puts [format "Routed: setup %.1f ps, hold %.1f ps, %d slew and load violations, %d ports without a buffer" \
+  $setup_slack $hold_slack $limits $bare]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -40,13 +42,15 @@ puts [format "Routed: setup %.1f ps, hold %.1f ps, %d slew and load violations" 
 # Slews are kept this share (percent) under their limits, as a margin for
 # sign-off's own extraction.
 set eco_slew_margin 20
+set port_buffer     BUFx4f_ASAP7_75t_R
 
-# Only a design that misses its timing or a slew or load limit is touched.
-# Fillers leave room for the new cells, the edited nets are routed again,
-# and the fillers come back.
-if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
+# Only a design that misses its timing, a slew or load limit or a port
+# buffer is touched. Fillers leave room for the new cells, the edited nets
+# are routed again, and the fillers come back.
+if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0 || $bare > 0} {
   remove_fillers
   global_route -start_incremental
+  buffer_bare_ports $port_buffer
   repair_design_all_modes $eco_slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold  -hold_margin  $eco_hold_margin
