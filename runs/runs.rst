@@ -28,8 +28,19 @@ reaches global and detailed routing.
    P3    968e6d4     psa_engine    placement    +17.6      0           --    --        --     62            32,739 with macros
    P3    968e6d4     psa_frontend  placement    +28.0      0           --    --        --     60            --
    P3    968e6d4     psa_locator   placement    -48.5      -0.089      --    --        --     84            --
+   P4    77a6fca     psa_engine    routed       +20.6      0           +11.6 0         0      63            33,151 with macros
+   P4    77a6fca     psa_frontend  routed       +13.9      0           +10.3 0         0      61            16,198 with macros
+   P4    77a6fca     psa_locator   routed       +5.1       0           +10.3 0         0      84            --
+   P5    d7aff00     psa_engine    sign-off     +9.4       0           +10.0 0         0      62.9          7,370
+   P5    d7aff00     psa_frontend  sign-off     +18.3      0           +10.2 0         0      60.5          4,820
    ====  ==========  ============  ===========  =========  ==========  ====  ========  =====  ============  ===================
 
-WNS is for the ``clk`` path group. The records of runs P1, P2 and P3 give
-the other groups and the worst paths. Run P3 was reverted, because its
-scan stitching broke a front-end chain.
+WNS is for the ``clk`` path group up to run P3. From run P4 on, slack is
+the worst over every group, setup at SS and hold at FF. Run P4 gives the
+router's own figures, run P5 sign-off's, on its own extraction. Overflow
+counts gcell edges short of real tracks at global route; the edges over
+the adjusted capacity are in the run records. Cell area from run P5 on is
+sign-off's, without macros, fillers and taps. The records of runs P1 to P5
+give the other groups and the worst paths. Run P3 was reverted, because
+the floorplan check reported a broken front-end chain, which run P4 traced
+to a fault of the check itself.
