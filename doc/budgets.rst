@@ -107,8 +107,8 @@ of which each partition keeps 300 ps inside, so the top bounds the wire to
 the partition pins at 414 ps. The partitions' timing views carry no arc for
 ``rst_n``, so only this bound and flat timing hold that wire. The paths
 from a reset port through the synchronizer's test bypass to register data
-pins and clock-gate enables are false in functional mode, because the
-bypass is held off there. Shift mode holds both resets inactive.
+pins are false in functional mode, because the bypass is held off there.
+Shift mode holds both resets inactive.
 
 Between ``clk`` and ``reg_clk`` every path is bounded, with no hold check.
 The bounds are given in the following table.
@@ -132,3 +132,55 @@ top, and every output drives 10 fF (a repeater of the top and about 40 um of
 wire). The timing views of a partition are written from its constraints
 with the Tcl variable ``timing_view`` set to 1, which leaves out the
 driving cell, because a view would otherwise count it into every arc.
+
+6 Flat timing against the budgets
+=================================
+
+The budgets above were set before the first layout. Flat timing of the top
+with the four engines and the front end, each with its own extracted
+parasitics and the top's constraints (``make flat-timing``, run P5), gives
+the figures in the following table, in functional mode at SS. For an
+input, the flat figure is the latest arrival at the partition's first cell
+after its clock edge, and for an output the time that the path still needs
+after the pin. Both are the worst over the four engine instances. The
+needed figure is the budget at which the partition alone would show the
+same worst slack as flat.
+
+.. table:: Budgets and flat figures, run P5 (ps)
+
+   ============  =====================================  ====  ======  =======  ======  =========
+   Partition     Port group                             Dir   Budget  Flat SS  Needed  Slack SS
+   ============  =====================================  ====  ======  =======  ======  =========
+   psa_engine    ``search_*``                           in    200     327.3    190.6   +41.2
+   psa_engine    ``result_ready``                       in    200     194.3    209.1   +49.8
+   psa_engine    ``cfg_*`` inputs                       in    200     266.9    191.7   +51.7
+   psa_engine    ``fill_*``                             in    355     341.3    332.2   +32.2
+   psa_engine    ``scan_*``, ``test_mode``              in    400     316.9    285.7   +156.9
+   psa_engine    ``search_credit``                      out   200     253.5    295.6   +113.8
+   psa_engine    ``result_data``                        out   200     367.2    264.2   +28.1
+   psa_engine    ``result_valid``                       out   250     343.5    367.4   +51.4
+   psa_engine    ``basis_req_*``                        out   200     366.4    286.4   +44.5
+   psa_engine    ``cfg_rdata``                          out   200     249.7    191.8   +111.2
+   psa_engine    ``scan_out``                           out   400     227.3    252.6   +207.6
+   psa_frontend  ``event_*`` inputs                     in    355     380.8    359.8   +41.3
+   psa_frontend  ``trace_ready``                        in    250     167.9    174.4   +144.9
+   psa_frontend  ``cfg_*`` inputs                       in    200     324.8    195.6   +73.4
+   psa_frontend  ``scan_*``, ``test_mode``              in    355     369.0    377.6   +99.2
+   psa_frontend  ``event_ready``                        out   355     306.6    357.9   +78.3
+   psa_frontend  ``trace_data``                         out   200     354.3    202.5   +77.6
+   psa_frontend  ``trace_valid``                        out   250     346.8    384.0   +25.9
+   psa_frontend  ``cfg_rdata``                          out   200     162.9    94.9    +228.9
+   psa_frontend  ``scan_out``                           out   355     438.6    445.2   +0.4
+   ============  =====================================  ====  ======  =======  ======  =========
+
+Every port group meets flat at SS and FF, with hold no worse than +16.2 ps
+(the engine's fill inputs at FF). The worst fill-port path through the
+north strip's buffers meets with +32.2 ps of setup (review R3). The flat
+figures show where the spine's wires land: search data and configuration
+arrive later than their 200 ps, and the engines absorb it inside. These are
+the budgets of the RTL freeze. Their one revision after this first flat run
+is still to be made, from the needed column, and needs a new layout of
+every level. The only flat miss is on ``rst_n``, where the
+top's bound on the partition pins lands on the leaf pins behind them
+(``signoff/pending``).
+
