@@ -42,15 +42,17 @@ or run that covers it.
      - serious
      - Results merged along the spine, one search bus each side, spine
        20 um, worst cut about 410 wires.
-     - Global route of the top with the partition abstracts, M2, M4 and M6
-       overflow over the spine (first full pass, not run yet).
+     - Global route of the top with the partition abstracts: no gcell edge
+       short of tracks, and 107, 106 and 69 edges over the adjusted capacity
+       on M2, M4 and M6, the tightest spot under the front end at 98% (run
+       P4). The detailed route closes with no marker.
    * - R3
      - The fill ports had no top cell within 246 um, and a detour cost about
        150 ps of the 285 ps budget.
      - serious
      - A 5 um top strip along the north edge holds the port buffers.
-     - Top floorplan ``flow/`` and flat timing of the worst fill-port path
-       (flat timing not run yet).
+     - Top floorplan ``flow/`` and flat timing of the worst fill-port path,
+       which meets with +32.2 ps at SS (port budgets, section 6, run P5).
    * - R4
      - A fill still in flight across a core reset was taken as the next
        fill, and every later fill landed one request late.
@@ -97,7 +99,9 @@ or run that covers it.
      - moderate
      - SRAM power from the Liberty, raised to the specification's figure
        where lower; IR drop split 1.0% per partition and 1.5% in the top.
-     - Sign-off ``power`` and ``ir`` at each level (first full pass).
+     - Sign-off ``power`` and ``ir`` at each level (run P5). The Liberty
+       figures of every SRAM lie above the specification's, so none is
+       raised.
    * - R10
      - With ``cells`` at twice the estimate, sign-off would accept 165,000
        cells in an engine, which this machine cannot sign off.
@@ -109,8 +113,8 @@ or run that covers it.
      - moderate
      - Only reset synchronizer stages clear asynchronously and stay off the
        chains.
-     - Scan stitching script and the scan shift simulation (first full
-       pass).
+     - Scan stitching script, the floorplan check and the scan shift
+       simulation through every chain of every level (``make scan-shift``).
 
 2 Second review
 ===============
