@@ -105,10 +105,10 @@ set m6_strap_spacing              0.096
 set m6_strap_pitch                5.4
 set m7_strap_width                0.544
 set m7_strap_spacing              0.192
-set m7_strap_pitch                5.4
+set m7_strap_pitch                10.8
 set mesh_width                    1.6
 set mesh_spacing                  1.0
-set mesh_pitch                    21.6
+set mesh_pitch                    10.8
 
 # The kit's V6 and V7 want 45 nm between cuts and V8 57 nm, which the
 # default via arrays break.
