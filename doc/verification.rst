@@ -174,7 +174,12 @@ it rises.
 * ``event_ready``, ``basis_req_valid`` and ``result_valid`` are low when
   sampled at the edges from the third after ``rst_n`` falls to the fifth
   after it rises, and ``reg_ack`` likewise for ``reg_rst_n`` and
-  ``reg_clk``.
+  ``reg_clk``. For a reset with ``test_mode`` high the window runs from the
+  second edge after the fall to the first after the rise (section 3.4).
+* ``event_ready`` is high at every edge once the logic has left reset, as
+  long as fewer than 13 complete events have been taken since the core
+  reset. Twelve events leave 200 words free, so the queue must take the next
+  event whatever it has released.
 * Once the first reset has acted, every output of the core domain changes
   only at a ``clk`` edge, and ``reg_ack`` and ``reg_rdata`` only at a
   ``reg_clk`` edge, also when a reset input falls between edges.
@@ -201,7 +206,7 @@ and stale beats that the basis memory sent).
 --------
 
 The sign-off runs are listed below, with the review findings that each one
-covers. Together they take about 6 s in Verilator.
+covers. Together they take about 9 s in Verilator.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -244,10 +249,12 @@ covers. Together they take about 6 s in Verilator.
    * - ``+test=malformed``
      - A good event, a short event (100 beats), a long event (160 beats, last
        on beat 159) and a second good event. The bad ones carry new tags.
-       Then the two level sweeps described below.
+       Then the two level sweeps described below, and 100 copies sent
+       with ``result_ready`` low until the queue holds the link off.
      - The two good results and no other, ``FE_DROPPED`` = 2,
        ``FE_EVENTS`` = 2. Then ``FE_LEVEL`` after every trial of the sweeps,
-       and every result and counter at the end.
+       ``FE_LEVEL`` = 2,002 in the full queue, and every result and counter
+       after each part.
      -
    * - ``+test=registers``
      - Reads and writes of every register, writes to read-only and unmapped
@@ -263,11 +270,15 @@ covers. Together they take about 6 s in Verilator.
        while a coarse request waits behind a fine fill, and again at a random
        cycle of the searches, with 40% fill idles. Fills go on across each
        reset, and a register read and the first event beat start in the
-       first cycle after it. Then three request stalls.
+       first cycle after it. Then three request stalls. Then the events once
+       more without a reset, ``rst_n`` at minimum length with ``test_mode``
+       high while a result waits, and a functional reset after it.
      - Every result after the last reset, the quiet time, the stale beats
        against ``ENG_DROPPED``, the ports in reset, and fine requests ahead
        of coarse ones in the 32 cycles after each stall, with both kinds
-       waiting after at least one of them.
+       waiting after at least one of them. In test mode the ports in reset
+       from the second edge, every core register at its reset value, and no
+       result until the functional reset.
      - R1, R4, S2, S5
    * - ``+test=fill_errors +case=workload``
      - Every event of ``workload``, the third coarse fill one beat short,
@@ -329,6 +340,37 @@ the first sweep and of 4 cycles in the second, as a probe of the front end
 showed. Both windows must be checked again whenever the preparation latency
 of the front end changes.
 
+The run then fills the event queue. With ``result_ready`` held low it sends
+100 copies of the case events back to back, each a search under a new tag.
+The engines fill their result queues, the dispatcher runs out of credits,
+the front end stops sending searches, and the queue fills until
+``event_ready`` holds the link at the start of an event. Fewer than 154
+words are then free and the queue holds whole events only, so ``FE_LEVEL``
+must read 2,002, which is 13 events. The read counts only when
+``event_ready`` has been low for 3,000 cycles before it and stays low
+throughout it, and the run fails when the link sends every copy without
+being held off. In the RTL the link was held off after 74 copies, with
+``TOP_CREDITS`` at 0. The results are then released and checked with the
+counters. Every engine then has all ten trace-queue entries in use at once,
+which no other run reaches.
+
+The specification, section 2.2, says only that ``test_mode`` bypasses the
+reset synchronizers and forces every clock gate open. The bench takes this to
+mean that the internal reset follows ``rst_n`` directly, so the logic is
+cleared at the first edge after ``rst_n`` falls and released at the first
+edge after it rises. At the end of the ``core_reset`` run the events go round
+once more without a reset, ``result_ready`` is held low, and ``test_mode``
+rises together with the fall of ``rst_n``, so that no edge in traffic sees
+the clock gates forced open. ``event_ready`` and ``result_valid`` must be high
+as ``rst_n`` falls, or the timing check would be empty. ``test_mode`` falls
+16 edges after ``rst_n`` rises, once the synchronizers have released as well,
+because their own path would otherwise assert the reset again. Every
+core-domain register is then read: ``TOP_SCRATCH``, ``TOP_RESULTS``,
+``TOP_REQUESTS`` and ``TOP_CREDITS``, the front-end settings and counters,
+and each engine's ``ENG_DONE``, ``ENG_FILL_ERRORS`` and ``ENG_STATUS``. No
+result may be offered until a functional reset at minimum length sends the
+events again, and every result and counter is then checked as before.
+
 3.5 Throughput figure
 ---------------------
 
@@ -376,19 +418,109 @@ inputs before the first reset in Verilator, and from the random register
 starts of the gate-level runs. A write that a core reset performs twice is
 not visible at the ports, so ``reg_reset`` checks only the value left
 behind. ``ENG_DONE`` is taken to count every search that returned a result,
-``FILL_ERROR`` ones included. The scan ports are held at 0, and scan is
-covered by its own shift simulation, not by this testbench. The gate-level
-runs of sign-off were not run with this testbench yet.
+``FILL_ERROR`` ones included. ``scan_en`` and ``scan_in`` are held at 0, and
+scan is covered by its own shift simulation, not by this testbench.
+``test_mode`` is high only around the one reset of section 3.4, and no
+event is sent while it is high, because the specification does not say
+whether the design works with the clock gates forced open. The front-end
+settings are at their reset values before that reset, since a write in
+traffic would change the results, so their reads after it show only that the
+reset did not disturb them. The weights are not read after it, and neither
+is ``ENG_DROPPED``, because fills accepted before the reset go on across it.
+The gate-level runs of sign-off were not run with this testbench yet.
 
-3.8 Mutants out of reach
-------------------------
+3.8 Surviving mutants per level
+-------------------------------
 
-Sign-off's mutant check was run on the current RTL with its default draw.
-The bench caught 22 of the 30 mutants drawn over all modules and 16 of the
-20 drawn in control logic. Every survivor is listed below with the reason
-why no sequence at the top ports shows it, or with what a test would need.
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control
+logic at each level, and needs 26 and 14 of them caught. A mutant that the
+check proves equivalent, or sets aside by its own rule, is replaced by
+another. Each partition runs the twelve runs of section 3.4 through the top,
+with the partition in its place. The following table gives the mutants
+caught with the default draw, before and after the queue-room rule of
+section 3.3, the full queue and the test-mode reset were added.
 
-.. table:: Surviving mutants
+.. table:: Mutants caught
+
+   ==========  ==========  ==========  ==========  ==========
+   Level       All before  All after   Control     Control
+                                       before      after
+   ==========  ==========  ==========  ==========  ==========
+   Front end   27          29          17          19
+   Engine      25          27          17          17
+   Top         23          23          16          16
+   ==========  ==========  ==========  ==========  ==========
+
+The additions caught the mutants in the following table. The check counts a
+run that hangs as a catch. The engine's free-entry mutant makes the
+``malformed`` run hang, because a search finds no free entry, its credit
+never returns, and the run waits for the missing result until the check's
+time limit.
+
+.. table:: Mutants caught by the additions
+
+   ==========  ============================================  ========================================
+   Level       Change                                        Caught by
+   ==========  ============================================  ========================================
+   Front end   ``room_kept`` in ``psa_frontend_input``       full queue, which is never held off
+               stuck at 1
+   Front end   ``room_added`` inverted                       queue-room rule, in every run with events
+   Front end   shifted ``end_q`` in ``psa_frontend_output``  full queue, ``FE_SEARCHES`` too high
+               stuck at 1
+   Front end   test-mode reset select stuck at 1 in          test-mode reset, counters not cleared
+               ``u_reset_sync.u_bypass``
+   Engine      test-mode reset select stuck at 1 in          test-mode reset, ``ENG_DONE`` not
+               ``u_reset_sync.u_bypass``                     cleared
+   Engine      entry compare of the free flags in            full queue, which hangs
+               ``psa_engine_trace_queue`` stuck at 0
+   ==========  ============================================  ========================================
+
+Every survivor is listed below with the reason why no sequence at the top
+ports shows it. The front end's survivors are the following.
+
+.. table:: Surviving mutants, front end
+
+   ================================================  ==============================  =====================================================
+   Place                                             Change                          Reason
+   ================================================  ==============================  =====================================================
+   ``psa_frontend_control``, ``release_pending_q``   ``!output_released`` inverted   The flag then lasts one cycle, so an event without a
+                                                                                     hit that follows a searching event frees its words
+                                                                                     before the searching event's last search has left.
+                                                                                     Those words are no longer read, and the specification
+                                                                                     gives no release time for an event without a hit.
+   ``psa_frontend_divider`` (control)                reset never asserted            A division lasts at most 31 cycles and starts only
+                                                                                     outside reset, so it has ended well inside the
+                                                                                     128-cycle minimum reset.
+   ================================================  ==============================  =====================================================
+
+The engine's survivors are the following.
+
+.. table:: Surviving mutants, engine
+
+   ================================================  ==============================  =====================================================
+   Place                                             Change                          Reason
+   ================================================  ==============================  =====================================================
+   ``psa_engine_trace_queue``, ``entry_found``       a free flag stuck at 1 (one     The dispatcher sends a search only against a credit,
+                                                     in each draw)                   so a free entry always exists, also in the full
+                                                                                     queue, where all ten entries are in use.
+   ``psa_clock_gate`` of slot 1's minimum            clock inverted                  The minimum registers load at the falling edge, half
+                                                                                     a cycle early, from inputs that hold for the whole
+                                                                                     cycle, and they are read only at the end of a phase.
+                                                                                     Only timing analysis sees the change.
+   Fill data into bank 0, macro 5                    bit 205 stuck at 0              The bit is bit 7 of sample 3 of the ``n1`` and core
+                                                                                     traces, which the test pulse model (section 2.2)
+                                                                                     keeps at 0 before the rise at sample 8. Reaching it
+                                                                                     needs another pulse model, in the reference model too.
+   ``psa_engine_reader``, ``chunk_q`` (control)      reset lost                      Every phase start loads ``chunk_q`` with 0 before
+                                                                                     its first issue.
+   ``psa_engine_datapath``, ``read_trace_load_q``    ``issue_valid`` ignored         With 32 lanes every chunk reads a trace row, and the
+   (control)                                                                         macro output keeps its last read, so a load without
+                                                                                     an issue loads the same row again.
+   ================================================  ==============================  =====================================================
+
+The top's survivors are the following. The additions caught none of them.
+
+.. table:: Surviving mutants, top
 
    ==============================================  ==============================  =====================================================
    Place                                           Change                          Reason
@@ -400,32 +532,28 @@ why no sequence at the top ports shows it, or with what a test would need.
                                                    event's energies return         again before its first use.
    ``psa_engine_trace_queue``, ``wait_head_q``     bit 2 stuck at 0 in the wrap    The pointer wraps at 9 and never holds 13, the only
                                                    compare                         value that the change affects.
-   ``psa_request_arbiter``, ``coarse``             phase compare stuck at 1        ``coarse`` is used only when no fine request is
-                                                                                   pending, and then it equals ``pending_q``.
-   ``psa_reset_sync`` in ``u_spine3``              ``port_reset`` never asserted   The stage's handshake registers clear one edge
-                                                                                   later, in the same edge as every neighbour's
-                                                                                   internal reset, so no transfer can complete.
    ``psa_spine_centre``, ``frontend_selected_q``   held value inverted             The flag toggles between reads, but the return is
                                                                                    sampled a fixed, even number of cycles after the
                                                                                    read strobe, where the flag has its loaded value.
+   ``psa_reset_sync`` in ``u_core_reset``          second release stage stuck      The top's logic and its spine stages leave reset two
+                                                   at 1                            edges early. Their outputs are idle then, because a
+                                                                                   search needs a whole event, requests wait for the
+                                                                                   engines' quiet time, and the specification bounds no
+                                                                                   acknowledge by the core's release.
    ``psa_sync`` in ``u_request_sync``              ``stage2`` not reset            ``stage1`` is cleared and ``stage2`` follows it one
                                                                                    cycle later, well inside the 128-cycle reset.
    ``psa_engine_trace_queue``, macro write data    container bit 12 stuck at 1     The datapath reads only the 12 low bits of each
                                                                                    16-bit container.
-   ``psa_engine_trace_queue``, ``entry_found``     a free flag stuck at 1          The dispatcher sends a search only against a credit,
-                                                                                   so a free entry always exists (two mutants).
-   ``psa_engine_reader``, ``chunk_q``              reset lost                      Every phase start loads ``chunk_q`` with 0 before
+   ``psa_engine_trace_queue``, ``entry_found``     a free flag stuck at 1 (two     As at the engine level.
+   (control)                                       mutants)
+   ``psa_engine_reader``, ``chunk_q`` (control)    reset lost                      Every phase start loads ``chunk_q`` with 0 before
                                                                                    its first issue.
-   ``psa_frontend_input``, ``room``                release ignored in the room     ``event_ready`` can fall for one cycle when an
-                                                   decode                          event completes in the cycle of a release. The
-                                                                                   port rules allow it, so only a cycle-exact model
-                                                                                   could tell.
+   ``psa_frontend_input``, ``room`` (control)      release ignored in the room     ``event_ready`` can fall for one cycle when the
+                                                   decode                          thirteenth event completes in the cycle of a
+                                                                                   release. The queue-room rule stops counting at 13
+                                                                                   events, so only a cycle-exact model could tell.
    ==============================================  ==============================  =====================================================
 
-The first eight make the all-modules bar of 26 out of reach for this draw,
-whatever the tests do, unless the check's own proof settles them. The
-used-entry count that ignored a release in the cycle of a completion was
-the one survivor in reach of a test. The level sweeps of the ``malformed``
-run (section 3.4) now catch it, because ``FE_LEVEL`` then stays at 154 after
-the trial with a gap of 48 cycles.
-
+The first seven make the all-modules bar of 26 out of reach at the top for
+this draw, whatever the tests do, unless the check's own proof settles them.
+Both partitions now meet both bars.

@@ -16,6 +16,7 @@ module psa_tb;
 
   logic                  clk;
   logic                  rst_n;
+  logic                  test_mode;
   logic                  reg_clk;
   logic                  reg_rst_n;
 
@@ -62,7 +63,7 @@ module psa_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         ('0),
     .scan_out        (scan_out),
     .event_valid     (event_valid),
@@ -236,10 +237,14 @@ module psa_tb;
 
   // The internal reset asserts at the second rising edge after the input
   // falls and is removed at the fifth after it rises, so the ports sampled at
-  // edges fall+3 to rise+5 must all be low.
+  // edges fall+3 to rise+5 must all be low. With test_mode high the
+  // synchronizers are bypassed and the reset acts at the first edge in either
+  // direction, so the window becomes fall+2 to rise+1.
   int  core_fall_edges;
   int  core_rise_edges;
   bit  core_reset_seen;
+  bit  core_bypassed;
+  bit  core_window;
   int  reg_fall_edges;
   int  reg_rise_edges;
   bit  reg_reset_seen;
@@ -251,6 +256,8 @@ module psa_tb;
     core_fall_edges  = 0;
     core_rise_edges  = 0;
     core_reset_seen  = 1'b0;
+    core_bypassed    = 1'b0;
+    core_window      = 1'b0;
     reg_fall_edges   = 0;
     reg_rise_edges   = 0;
     reg_reset_seen   = 1'b0;
@@ -274,13 +281,19 @@ module psa_tb;
       core_fall_edges++;
       core_rise_edges = 0;
       core_reset_seen = 1'b1;
+      core_bypassed   = test_mode;
     end else begin
       core_fall_edges = 0;
       if (core_rise_edges < 1_000_000_000)
         core_rise_edges++;
     end
 
-    if ((!rst_n && core_fall_edges >= 3) || (rst_n && core_reset_seen && core_rise_edges <= 5)) begin
+    if (core_bypassed)
+      core_window = (!rst_n && core_fall_edges >= 2) || (rst_n && core_reset_seen && core_rise_edges <= 1);
+    else
+      core_window = (!rst_n && core_fall_edges >= 3) || (rst_n && core_reset_seen && core_rise_edges <= 5);
+
+    if (core_window) begin
       if (event_ready !== 1'b0)
         fail("event_ready not low in core reset");
       if (basis_req_valid !== 1'b0)
@@ -327,6 +340,55 @@ module psa_tb;
   end
 
   // ==========================================================================
+  // Queue room and barred results
+  // ==========================================================================
+
+  // Twelve whole events leave room for a thirteenth, so event_ready must be
+  // high whenever fewer than QUEUE_EVENTS complete events have come in since
+  // the core reset, whatever the front end has released.
+  localparam int QUEUE_EVENTS = QUEUE_WORDS / EVENT_BEATS;
+
+  int         event_beat;
+  int         events_taken;
+  bit         room_certain;
+  int         ready_edges;
+  bit         results_barred;
+  logic [2:0] outputs_at_fall;
+
+  initial begin
+    event_beat     = 0;
+    events_taken   = 0;
+    room_certain   = 1'b0;
+    ready_edges    = 0;
+    results_barred = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (room_certain && event_ready !== 1'b1)
+      fail($sformatf("event_ready low with %0d complete events taken since the core reset", events_taken));
+
+    if (!rst_n) begin
+      event_beat   = 0;
+      events_taken = 0;
+    end else if (event_valid && event_ready) begin
+      if (event_last) begin
+        if (event_beat == EVENT_BEATS - 1)
+          events_taken++;
+        event_beat = 0;
+      end else begin
+        event_beat++;
+      end
+    end
+    room_certain = core_settled && events_taken < QUEUE_EVENTS;
+
+    if (event_ready === 1'b1)
+      ready_edges++;
+
+    if (results_barred && result_valid !== 1'b0)
+      fail("result_valid high after the test-mode reset with no event sent");
+  end
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -349,6 +411,26 @@ module psa_tb;
     u_results.restart();
     u_basis.clear_counts();
     u_link.pause = 1'b0;
+  endtask
+
+  // Called at a clk edge. test_mode rises with the reset, so that no edge in
+  // traffic sees the clock gates forced open. It falls only once the
+  // synchronizers have released as well, or their own path would assert the
+  // reset again.
+  localparam int BYPASS_HOLD = 16;
+
+  task automatic bypassed_reset(int cycles);
+    #(clk_period / 4.0);
+    outputs_at_fall = {event_ready, basis_req_valid, result_valid};
+    test_mode       = 1'b1;
+    rst_n           = 1'b0;
+    u_link.restart();
+    #(cycles * clk_period);
+    rst_n          = 1'b1;
+    results_barred = 1'b1;
+    core_cycles(BYPASS_HOLD);
+    #(clk_period / 4.0);
+    test_mode = 1'b0;
   endtask
 
   task automatic both_resets(int core_cycles, int reg_cycles);
@@ -659,6 +741,68 @@ module psa_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Full queue
+  // --------------------------------------------------------------------------
+
+  localparam int FULL_COPIES  = 100;
+  localparam int STUCK_CYCLES = 3000;
+  localparam int FULL_TRIES   = 8;
+
+  // With the results held back, the engines, the dispatcher's credits and at
+  // last the event queue fill up. The link is then held at the start of an
+  // event, which leaves fewer than 154 words free, and whole events only in
+  // the queue. FE_LEVEL must therefore give exactly QUEUE_EVENTS events. A
+  // read counts only if event_ready stayed low throughout, so that nothing
+  // moved while it crossed.
+  task automatic fill_queue();
+    logic [15:0] tag;
+    logic [31:0] level;
+    logic [31:0] credits;
+    int          stuck;
+    int          ready_before;
+    bit          read_done;
+
+    u_link.idle_percent     = 0;
+    u_results.ready_percent = 0;
+    u_link.clear_stream();
+    for (int k = 0; k < FULL_COPIES; k++) begin
+      tag = 16'h7000 + 16'(copies_sent);
+      copies_sent++;
+      u_link.append_copy(k % 2, tag, 1'b1, 0);
+      u_results.expect_copy(u_link.event_tag(k % 2), tag);
+      events_queued++;
+    end
+
+    read_done = 1'b0;
+    for (int t = 0; t < FULL_TRIES && !read_done && !u_link.finished(); t++) begin
+      stuck = 0;
+      while (stuck < STUCK_CYCLES && !u_link.finished()) begin
+        @(posedge clk);
+        stuck = event_valid === 1'b1 && event_ready === 1'b0 ? stuck + 1 : 0;
+      end
+      if (stuck < STUCK_CYCLES)
+        break;
+
+      ready_before = ready_edges;
+      read_register({PART_FRONTEND, FE_LEVEL}, level);
+      read_register({PART_TOP, TOP_CREDITS}, credits);
+      if (ready_edges == ready_before) begin
+        read_done = 1'b1;
+        $display("queue full after %0d of %0d copies: FE_LEVEL %0d, TOP_CREDITS %08h",
+                 u_link.position / EVENT_BEATS, FULL_COPIES, level, credits);
+        if (level != 32'(QUEUE_EVENTS * EVENT_BEATS))
+          fail($sformatf("FE_LEVEL reads %0d with the link held off, expected %0d", level,
+                         QUEUE_EVENTS * EVENT_BEATS));
+      end
+    end
+    if (!read_done)
+      fail($sformatf("the event queue never held the link off for good (%0d of %0d copies taken)",
+                     u_link.position / EVENT_BEATS, FULL_COPIES));
+
+    u_results.ready_percent = 80;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Malformed events
   // --------------------------------------------------------------------------
 
@@ -689,6 +833,10 @@ module psa_tb;
     sweep_level(1, 1, OUTPUT_GAPS, empty);
     if (empty)
       sweep_level(2, 2, BLANK_GAPS, empty);
+    wait_results(search_budget(u_results.pending_count()));
+    check_counters(events_queued, 2, 1'b1);
+
+    fill_queue();
     wait_results(search_budget(u_results.pending_count()));
     check_counters(events_queued, 2, 1'b1);
   endtask
@@ -850,6 +998,13 @@ module psa_tb;
     if (mixed == 0)
       fail("no stall left fine and coarse requests waiting together");
 
+    drain_after_reset(events);
+
+    test_mode_reset();
+    drain_after_reset(events);
+  endtask
+
+  task automatic drain_after_reset(int events);
     wait_results(search_budget(u_results.expected_count));
     check_counters(events, 0, 1'b1);
     check_engine_errors(0);
@@ -858,6 +1013,54 @@ module psa_tb;
                u_basis.stale_sure[e], u_basis.stale_edge[e]);
       check_dropped(e, u_basis.stale_sure[e], u_basis.stale_sure[e] + u_basis.stale_edge[e]);
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset in test mode
+  // --------------------------------------------------------------------------
+
+  // The events go round once more without a reset, and rst_n falls with
+  // test_mode high while searches are in flight and a result waits. Every
+  // core register must then read its reset value, and no result may appear
+  // until a functional reset starts the events again.
+  task automatic test_mode_reset();
+    write_register({PART_TOP, TOP_SCRATCH}, $urandom | 32'h1);
+
+    u_link.restart();
+    u_results.restart();
+    u_link.pause = 1'b0;
+    wait (u_results.accepted_since_restart >= 2);
+    u_results.ready_percent = 0;
+    core_cycles(200);
+
+    @(posedge clk);
+    bypassed_reset(CORE_RESET_MIN);
+    $display("test-mode reset: event_ready %0b, basis_req_valid %0b, result_valid %0b as rst_n fell",
+             outputs_at_fall[2], outputs_at_fall[1], outputs_at_fall[0]);
+    if (outputs_at_fall[2] !== 1'b1 || outputs_at_fall[0] !== 1'b1)
+      fail("event_ready or result_valid was low as rst_n fell in test mode, so its timing went unchecked");
+    u_results.ready_percent = 80;
+
+    expect_register({PART_TOP, TOP_ID},              LOCATOR_ID,             "TOP_ID after the test-mode reset");
+    expect_register({PART_TOP, TOP_SCRATCH},         32'h0,                  "TOP_SCRATCH after the test-mode reset");
+    expect_register({PART_TOP, TOP_RESULTS},         32'h0,                  "TOP_RESULTS after the test-mode reset");
+    expect_register({PART_TOP, TOP_REQUESTS},        32'h0,                  "TOP_REQUESTS after the test-mode reset");
+    expect_register({PART_TOP, TOP_CREDITS},         32'h0000_AAAA,          "TOP_CREDITS after the test-mode reset");
+    expect_register({PART_FRONTEND, FE_THRESHOLD},   32'(THRESHOLD_RESET),   "FE_THRESHOLD after the test-mode reset");
+    expect_register({PART_FRONTEND, FE_T0_FRACTION}, 32'(T0_FRACTION_RESET), "FE_T0_FRACTION after the test-mode reset");
+    expect_register({PART_FRONTEND, FE_EVENTS},      32'h0,                  "FE_EVENTS after the test-mode reset");
+    expect_register({PART_FRONTEND, FE_DROPPED},     32'h0,                  "FE_DROPPED after the test-mode reset");
+    expect_register({PART_FRONTEND, FE_SEARCHES},    32'h0,                  "FE_SEARCHES after the test-mode reset");
+    expect_register({PART_FRONTEND, FE_LEVEL},       32'h0,                  "FE_LEVEL after the test-mode reset");
+    for (int e = 0; e < 4; e++) begin
+      expect_register(engine_address(e, ENG_DONE),        32'h0, "ENG_DONE after the test-mode reset");
+      expect_register(engine_address(e, ENG_FILL_ERRORS), 32'h0, "ENG_FILL_ERRORS after the test-mode reset");
+      expect_register(engine_address(e, ENG_STATUS),      32'h0, "ENG_STATUS after the test-mode reset");
+    end
+
+    @(posedge clk);
+    results_barred = 1'b0;
+    core_reset(CORE_RESET_MIN);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1147,6 +1350,7 @@ module psa_tb;
 
   initial begin
     rst_n         = 1'b1;
+    test_mode     = 1'b0;
     reg_rst_n     = 1'b1;
     events_queued = 0;
     copies_sent   = 0;
