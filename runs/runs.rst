@@ -31,8 +31,9 @@ reaches global and detailed routing.
    P4    77a6fca     psa_engine    routed       +20.6      0           +11.6 0         0      63            33,151 with macros
    P4    77a6fca     psa_frontend  routed       +13.9      0           +10.3 0         0      61            16,198 with macros
    P4    77a6fca     psa_locator   routed       +5.1       0           +10.3 0         0      84            --
-   P5    d7aff00     psa_engine    sign-off     +9.4       0           +10.0 0         0      62.9          7,370
-   P5    d7aff00     psa_frontend  sign-off     +18.3      0           +10.2 0         0      60.5          4,820
+   P5    d093fcc     psa_engine    sign-off     +9.4       0           +10.0 0         0      62.9          7,370
+   P5    d093fcc     psa_frontend  sign-off     +18.3      0           +10.2 0         0      60.5          4,820
+   P5    d093fcc     psa_locator   sign-off     +3.1       0           +9.3  0         0      83.9          3,526
    ====  ==========  ============  ===========  =========  ==========  ====  ========  =====  ============  ===================
 
 WNS is for the ``clk`` path group up to run P3. From run P4 on, slack is

@@ -27,3 +27,18 @@ psa_frontend,setup_slack_ns,0.018335
 psa_frontend,synth_cells,26976
 psa_frontend,timed_endpoints,29922
 psa_frontend,wire_length_um,240378
+psa_locator,bench_search_cycles,255
+psa_locator,cell_area_um2,3526.23
+psa_locator,core_area_um2,288111
+psa_locator,die_area_um2,288111
+psa_locator,die_aspect,4
+psa_locator,excepted_endpoints,394
+psa_locator,exceptions,19
+psa_locator,hold_slack_ns,0.009321
+psa_locator,max_delays_ns,8.556
+psa_locator,period_ns,0.714
+psa_locator,power_mw,491.031
+psa_locator,setup_slack_ns,0.003113
+psa_locator,synth_cells,13793
+psa_locator,timed_endpoints,25488
+psa_locator,wire_length_um,504913

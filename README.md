@@ -9,7 +9,7 @@ basis signals, first on a coarse 6 mm grid and then on a 5x5x5 block of the
 `psa_locator`, the front end `psa_frontend` (`u_frontend`) and the engine
 `psa_engine` (`u_engine0` to `u_engine3`), with 80 SRAM macros.
 
-![Placed top level, run P2](runs/images/p2_psa_locator_placed.png)
+![Routed top level with the partitions as abstracts, run P5](runs/images/p5_psa_locator_routed.png)
 
 The specification, the interface document (ports, formats and registers),
 the design review table, the port budgets and the verification document
@@ -18,37 +18,40 @@ records are in `runs/`.
 
 ## Status
 
-The RTL, reference model and testbench are complete at full size, and every
-level is synthesized and placed on its designed floorplan. No level has
-been through clock-tree synthesis, routing or a whole sign-off run, so the
-design is **not signed off**. The figures below come from run P2, the CI
-script on a clean clone of commit `fc33ef3`, unless a row names another
-source. The commits after it change the register-reset run of the bench,
-the documents and the run records; run P3 (`968e6d4`) tried another scan
-stitching order, which broke a front-end chain and was reverted, so the
-layout scripts are those of run P2. A second CI run at `968e6d4` passed
-every step but the floorplan check that run P3 broke, and a third at
-`a5839f7`, after the revert, passed all eleven steps with the figures of run
-P2.
+Every level is routed to GDS with no router marker and has had a whole
+sign-off run. The engine and the front end are **signed off** (SIGNOFF
+PASS). The top passes every other check and leaves two open, the mutant
+bar and five unconstrained endpoints, so the design as a whole is **not
+signed off**. The figures below come from run P5, the whole sign-off runs
+on the layouts of commit `d093fcc` with the bench of `43c2372`, unless a
+row names another source. Each open item stands in `signoff/pending` with
+its figure.
+
+RTL freeze: the RTL is frozen at commit `395f193` (the kept test-mode
+select in the reset synchronizer). From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit, and
+the partitions' port budgets (`doc/budgets.rst`) are fixed with it.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 21 ps | slack >= 0 | placed, ideal clocks: engine +13.8 ps, front end +15.0 ps, top -56.3 ps (two scan inputs in functional mode, every other top path met) | run P2 |
-| Hold at FF, 8 ps | slack >= 0 | not run (no clock tree yet) | |
-| Register clock 100 MHz | slack >= 0 | placed: met at the top | run P2 |
-| Port budgets: events, basis 285 ps, results 357 ps, registers 4 ns | in the SDC | held by early sign-off at every level | run P2 |
-| Engine utilization | 62% | 62% (cells, taps and macros over the core) | run P2 |
-| Front-end utilization | 64% | 60%, set by the width of two macro pairs | run P2 |
-| Plain channels | <= 12 um | 9.94 um, request channel 11.66 um | run P1 |
-| Die aspect | 3.96 to 4.04 | 4.000 (1073.5 x 268.4 um) | run P1 |
-| SLVT share at each level | <= 32% | engine 6.5%, front end 7.9%, top 12.0% of placed cells | run P2 |
-| Static IR drop | 2.5% per rail | not run | |
-| Fine-request latency | <= 10 cycles | 10 at the worst of 175 collision patterns | latency test at `fc33ef3` |
-| Core cycles per search (`FIGURE search_cycles`) | <= 700 | 255 | bench `+test=workload`, run P2 |
-| Synthesized cells (sign-off allows 1.5 x `cells`) | engine 110,010, front end 90,000, top 60,000 | engine 42,191, front end 27,512, top 13,832 | run P2 |
-| Mutants caught, all modules | 26 of 30 | 23 of 30 | run P2 |
-| Mutants caught, control logic | 14 of 20 | 15 of 20 | run P2 |
-| Coverage of lines and branches | 90% | 99.67% and 98.21% (not yet a sign-off item before the RTL freeze) | bench at `cca3bd3` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 21 ps | setup slack >= 0 | engine +9.4 ps, front end +18.3 ps, top +3.1 ps | sign-off, run P5 |
+| Hold at FF, 8 ps | hold slack >= 0 | engine +10.0 ps, front end +10.2 ps, top +9.3 ps | sign-off, run P5 |
+| Shift mode at 200 MHz | slack >= 0 | met at every level | sign-off, run P5 |
+| Router markers, DRC and LVS | none | 0 markers, DRC and LVS pass at every level | sign-off, run P5 |
+| Static IR drop | 1.0% in a partition, 1.5% in the top | engine 0.34%, front end 0.38%, top 1.10% | sign-off, run P5 |
+| Engine utilization | 62% | 62.9% (cells, taps and macros over the core) | sign-off, run P5 |
+| Front-end utilization | 64% | 60.5%, set by the width of its two macro pairs | sign-off, run P5 |
+| Die aspect of the top | 4:1 | 4.000 (1073.5 x 268.4 um) | run P5 |
+| SLVT share at each level | <= 32% | engine 11.1%, front end 7.3%, top 28.2% of routed cells | `make slvt-share`, run P5 |
+| Fine-request latency | <= 10 cycles | 10 at the worst of 175 collision patterns | `make latency` |
+| Core cycles per search (`FIGURE search_cycles`) | <= 700 | 255 | bench `+test=workload` |
+| Coverage, lines and branches | 90% | engine 99.6% and 98.2%, front end 99.6% and 97.9%, top 99.7% and 98.6% | sign-off, run P5 |
+| Mutants caught, all modules | 26 of 30 | engine 27, front end 29, top 23 | sign-off, run P5 |
+| Mutants caught, control logic | 14 of 20 | engine 17, front end 19, top 16 | sign-off, run P5 |
+| Scan shift through every chain | every chain | 27 chains at three levels shift, with the partitions' chains through the top | `make scan-shift` |
+| Four-state reset | no unknown output | none after both resets at their minimum length | `make fourstate` |
+| Equivalence of routed netlists | equal | all three levels equal to their RTL | `make equiv-final` |
+| Flat timing, SS and FF | slack >= 0 | every path meets but rst_n into each engine's bypass cell, -228 ps, where the top's bound on the partition pins lands on the leaf pins behind them | `make flat-timing`, run P5 |
 
 `LANES` is 32. Synthesis of the engine gave 26,140 cells at 16 lanes,
 32,057 at 24 and 36,286 at 32 (first synthesis, commit c20b640), so 32 is
@@ -58,31 +61,49 @@ not used, because they would leave no margin on the array's demand.
 
 What is closed:
 
-* Bench sign-off (`lock`, `design`, `bench`) at all three levels.
-* Equivalence of each level's synthesized netlist with its RTL.
-* Early sign-off (constraints, exceptions and taps) on each placed level.
-* The floorplan and scan check on each placed level, which also fails as
-  it must on a damaged copy.
+* Whole sign-off of the engine and of the front end (SIGNOFF PASS, run
+  P5).
+* At the top, every check but the two open ones: timing in
+  both modes at three corners, clocks, electrical, IR drop (1.10%), power
+  (491 mW), DRC, LVS, routing, crossings, equivalence and coverage. Its
+  `levels` check failed in the whole run, while the engine's second run
+  was still going, and passes on its own since (`--only levels`).
+* The IR drops of the levels add up to 1.40% on VDD and 1.48% on VSS at
+  the worst, the top with the front end, against 2.5%, and every SRAM's
+  power lies above the specification's figure (`make ir-sum`).
+* Routing and GDS at every level, with no router marker and positive slack
+  on extracted wires.
+* Equivalence of each level's routed netlist with its RTL, the scan shift
+  simulation, the four-state reset simulation, the request latency and the
+  SLVT share.
 
 What is open:
 
-* Mutants: the bench catches 23 of the 30 drawn over all modules, against
-  the 26 that sign-off asks (listed in `signoff/pending`).
-* Placement timing at the top: two scan inputs miss by 56.3 and 32.5 ps in
-  functional mode, because the engine's scan-input budget does not hold at
-  its farthest position (runs P2 and P3). This is outside the trial's aim
-  of -36 ps.
-* Clock trees, routing, GDS, whole sign-off runs, flat timing, power and IR
-  drop, the scan shift simulation, coverage and the RTL freeze.
+* Mutants at the top: the bench catches 23 of the 30 drawn over all
+  modules, against the 26 that sign-off asks (16 of 20 in control logic,
+  above the 14 asked). The survivors change no port in any sequence that
+  the bench can find (verification document, section 3.8).
+* Five unconstrained endpoints at the top, the partitions' `rst_n` pins:
+  their views time `rst_n` against `clk`, while the top's `rst_n` is an
+  asynchronous port bounded by `set_max_delay`. The same pins make the flat
+  timing fail, where the top's 414 ps bound lands on the leaf pins behind
+  them.
+* The partitions' port budgets still await their one revision after this
+  first flat timing (port budgets, section 6).
+* Front-end utilization is 60.5% against the 64% target, set by the width
+  of its two macro pairs.
 
 ## Use
 
 The test command is `make test` (model tests, unit tests and the bench
 sign-off of every level). `make synth`, `make layout`, `make early`,
-`make equiv` and `make test-mutants` run the other steps that CI runs
-(`.ci/run`), and `make signoff` runs the whole sign-off of every level once
-the layout reaches GDS. `make cases` regenerates the test cases from the
-reference model.
+`make equiv`, `make equiv-final`, `make test-mutants` and the own checks
+(`make scan-shift fourstate latency slvt-share layout-results`) run the
+other steps that CI runs (`.ci/run`). `make layout` takes every level from
+RTL to GDS, and `make signoff` then runs the whole sign-off of every level
+and the project's own checks, among them the flat timing, the summed IR
+drop and the port skew across the levels. `make cases` regenerates the test
+cases from the reference model.
 
 The flow needs the synthesis, place-and-route, simulation and equivalence
 tools named in `tools/README.rst`, which also says which tool runs each
