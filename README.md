@@ -23,8 +23,9 @@ sign-off run. The engine and the front end are **signed off** (SIGNOFF
 PASS). The top passes every other check and leaves two open, the mutant
 bar and five unconstrained endpoints, so the design as a whole is **not
 signed off**. The figures below come from run P5, the whole sign-off runs
-on the layouts of commit `d093fcc` with the bench of `43c2372`, unless a
-row names another source. Each open item stands in `signoff/pending` with
+on the layouts of commit `d093fcc` (the partitions with the bench of
+`43c2372`, the top with the bench before it, which catches the same
+mutants at the top), unless a row names another source. Each open item stands in `signoff/pending` with
 its figure.
 
 RTL freeze: the RTL is frozen at commit `395f193` (the kept test-mode
@@ -42,6 +43,7 @@ the partitions' port budgets (`doc/budgets.rst`) are fixed with it.
 | Engine utilization | 62% | 62.9% (cells, taps and macros over the core) | sign-off, run P5 |
 | Front-end utilization | 64% | 60.5%, set by the width of its two macro pairs | sign-off, run P5 |
 | Die aspect of the top | 4:1 | 4.000 (1073.5 x 268.4 um) | run P5 |
+| Partition outlines | | engine 217.3 x 243.0 um, front end 110.2 x 243.0 um (die equal to core) | run P5 |
 | SLVT share at each level | <= 32% | engine 11.1%, front end 7.3%, top 28.2% of routed cells | `make slvt-share`, run P5 |
 | Fine-request latency | <= 10 cycles | 10 at the worst of 175 collision patterns | `make latency` |
 | Core cycles per search (`FIGURE search_cycles`) | <= 700 | 255 | bench `+test=workload` |
