@@ -32,6 +32,7 @@ include tools/scan.mk
 include tools/checks.mk
 include checks/checks.mk
 include tools/flat.mk
+include checks/irskew.mk
 
 # ----------------------------------------------------------------------------
 # Everything
