@@ -40,6 +40,8 @@ the partitions' port budgets (`doc/budgets.rst`) are fixed with it.
 | Shift mode at 200 MHz | slack >= 0 | met at every level | sign-off, run P5 |
 | Router markers, DRC and LVS | none | 0 markers, DRC and LVS pass at every level | sign-off, run P5 |
 | Static IR drop | 1.0% in a partition, 1.5% in the top | engine 0.34%, front end 0.38%, top 1.10% | sign-off, run P5 |
+| Static IR drop of the levels together | 2.5% per rail | 1.48% at the worst (top with the front end, VSS) | `make ir-sum`, run P5 |
+| Port registers across the levels | within 5% of the period of the mean | all within at SS, TT and FF, the worst 29.7 ps early (front end at SS) | `make port-skew`, run P5 |
 | Engine utilization | 62% | 62.9% (cells, taps and macros over the core) | sign-off, run P5 |
 | Front-end utilization | 64% | 60.5%, set by the width of its two macro pairs | sign-off, run P5 |
 | Die aspect of the top | 4:1 | 4.000 (1073.5 x 268.4 um) | run P5 |
