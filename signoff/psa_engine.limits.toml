@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.021]
 [[timing.clock]]
 name           = ["*"]
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at RTL freeze: macros, cells and taps of the frozen design at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 53570

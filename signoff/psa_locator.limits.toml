@@ -82,3 +82,8 @@ figure = "die_aspect"
 value  = "die_width_um / die_height_um"
 min    = 3.96
 max    = 4.04
+
+# Outline at RTL freeze: the strip around the partitions' frozen outlines
+[[goal]]
+figure = "die_area_um2"
+max    = 288200
