@@ -82,35 +82,103 @@ than at the engine's. The stages have no reset and are on no chain.
 
 ``rst_n`` resets the core domain of every level and ``reg_rst_n`` the
 register-clock domain of the top. Both are active low, asserted
-asynchronously and released synchronously. Each level has its own
-synchronizer (``psa_reset_sync``), made of three stages with an asynchronous
-clear followed by two plain stages. The plain stages make the internal reset
-assert on a clock edge as well, so that a port handshake never falls between
-clock edges in a neighbour's setup window.
+asynchronously and released synchronously. Every register other than the
+synchronizer stages is reset synchronously, so the clock must run while a
+reset is asserted.
 
-* Assertion: the internal reset reaches the logic at the second rising edge
-  of the domain's clock after the reset input falls.
-* Release: the internal reset is removed at the fifth rising edge after the
-  reset input rises.
-* Every register other than the synchronizer stages is reset synchronously.
-  The clock must therefore run while the reset is asserted.
-* No port accepts or offers a transfer while the logic behind it is in
-  reset: ``event_ready``, ``trace_valid``, ``trace_ready``,
-  ``search_valid``, ``search_credit``, ``basis_req_valid``,
-  ``result_valid``, ``result_ready`` and ``reg_ack`` are low from the edge
-  at which the internal reset asserts until it is released. A transfer that
-  completes in the one or two cycles before that edge is accepted by the
-  port and then cleared with the logic behind it.
+Each unit has its own synchronizer (``psa_reset_sync``), made of three
+stages with an asynchronous clear followed by two plain stages. The plain
+stages make the internal reset assert on a clock edge as well, so that a
+port handshake never falls between clock edges in a neighbour's setup
+window. The first plain stage gives the port-side reset, which clears the
+port handshake registers, and the second gives the internal reset. At a
+unit's own reset input:
+
+* Assertion: the port-side reset is asserted at the first rising edge of
+  the domain's clock after the reset input falls, and the internal reset
+  at the second.
+* Release: the port-side reset is removed at the fourth rising edge after
+  the reset input rises, and the internal reset at the fifth. The port
+  registers are cleared by either reset, so they leave reset with the
+  internal reset.
+
+In the whole design ``rst_n`` is synchronized once, by three stages with an
+asynchronous clear at the centre of the spine. The core logic of the top,
+each engine and the front end are units, and each takes its reset input
+from its own plain register on ``clk``: the engines' registers stand in
+their spine stages beside the engines' south pins, and those of the front
+end and the top's core logic at the centre. Every unit is therefore the
+same number of stages from ``rst_n`` and enters and leaves reset at the
+same edge, so the top never sends a search, returns a credit, grants a
+request or offers a result to a unit that is still in reset, and no unit
+offers the top a transfer while the top is in reset. Counted from the
+top's ``rst_n`` port:
+
+.. table:: Core reset at the top's ports
+
+   =====================================  ===============================
+   Event                                  Rising edge of ``clk``
+   =====================================  ===============================
+   Port-side reset asserted               second after ``rst_n`` falls
+   Internal reset asserted, ports low     third after ``rst_n`` falls
+   Port-side reset removed                eighth after ``rst_n`` rises
+   Internal reset removed                 ninth after ``rst_n`` rises
+   ``event_ready`` first high             tenth after ``rst_n`` rises
+   =====================================  ===============================
+
+A ``rst_n`` edge that falls in the setup window of the first stage can be
+taken one edge later, so every figure above may be one edge later.
+``reg_rst_n`` has its own synchronizer at the register port, with the
+timing of a unit's own reset input counted in ``reg_clk`` edges.
+
+No port accepts or offers a transfer while the logic behind it is in reset:
+``event_ready``, ``trace_valid``, ``trace_ready``, ``search_valid``,
+``search_credit``, ``basis_req_valid``, ``result_valid``, ``result_ready``
+and ``reg_ack`` are low from the edge at which the internal reset asserts
+until it is released. A transfer that completes in the one or two cycles
+before that edge is accepted by the port and then cleared with the logic
+behind it.
+
+Each port takes its first transfer after reset as follows, counted from the
+edge at which the internal reset is removed (the ninth after ``rst_n``
+rises):
+
+* ``event_ready`` rises at the next edge, so the first beat that is held
+  on ``event_*`` from the first cycle after reset is taken at the second
+  edge.
+* ``result_ready`` is sampled from the first cycle after reset. No result
+  is offered before the first event has been searched.
+* ``fill_*`` is sampled in every cycle after reset. No request is then
+  outstanding, so every beat before the first request is dropped and
+  counted in ``ENG_DROPPED`` (section 7.2).
+* ``basis_req_valid`` stays low for ``FILL_QUIET_CYCLES`` after reset
+  (section 6.6).
+* An access on the register port whose ``reg_req`` is high when the core
+  leaves reset is performed then, as a new access (section 8.3).
+
+From an unknown start, the outputs are defined and at their reset values
+as follows, and stay so until the reset is removed:
+
+* With ``rst_n`` low and ``clk`` running, every core-domain output of the
+  top (``event_ready``, ``basis_req_valid``, ``result_valid``) is defined
+  and low from the fourth rising edge of ``clk``.
+* With ``reg_rst_n`` low and ``reg_clk`` running, ``reg_ack`` is defined
+  and low, and ``reg_rdata`` defined, from the third rising edge of
+  ``reg_clk``.
+
+These counts include one edge for a reset input that is low from the start
+and reaches the first stage only at the first clock edge.
 
 Minimum lengths. ``rst_n`` must stay low for at least 128 ``clk`` cycles
-(91.4 ns) with ``clk`` running. This covers the synchronizer (5 cycles), the
-deepest pipeline that the reset clears (under 20 cycles), and the return of
-a register-port acknowledge that the reset interrupts (section 8.3: up to
-three ``reg_clk`` cycles, 30 ns, until the master has released ``reg_req``
-and the core has seen it). ``reg_rst_n`` must stay low for at least 8
-``reg_clk`` cycles (80 ns) with ``reg_clk`` running, which covers its own
-synchronizer (5 cycles) and the core's release of an acknowledge that was
-pending when the register domain was reset (section 8.3).
+(91.4 ns) with ``clk`` running. This covers the three edges that the reset
+takes to reach every unit, the deepest pipeline that the reset clears
+(under 20 cycles), and the return of a register-port acknowledge that the
+reset interrupts (section 8.3: up to three ``reg_clk`` cycles, 30 ns, until
+the master has released ``reg_req`` and the core has seen it).
+``reg_rst_n`` must stay low for at least 8 ``reg_clk`` cycles (80 ns) with
+``reg_clk`` running, which covers its own synchronizer and the core's
+release of an acknowledge that was pending when the register domain was
+reset (section 8.3).
 
 What each reset clears:
 
