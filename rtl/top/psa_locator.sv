@@ -57,13 +57,44 @@ module psa_locator
   // Reset
   // ==========================================================================
 
+  // Root synchronizer, shared by every unit
+  logic [2:0] root_sync_n;
+  logic       root_release_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      root_sync_n <= 3'b000;
+    else
+      root_sync_n <= {root_sync_n[1:0], 1'b1};
+  end
+
+  assign root_release_n = root_sync_n[2];
+
+  // The top's core logic is a unit like each partition. Its synchronizer
+  // takes the root release through a register of its own, as the engines
+  // and the front end do, so every unit leaves reset at the same edge.
+  logic core_rst_q;
+  logic core_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_q <= root_release_n;
+  end
+
+  psa_test_mux u_core_rst_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_n),
+    .func_value (core_rst_q),
+    .value      (core_rst_n)
+  );
+
+  // Core synchronizer
   logic reset;
   logic port_reset;
   logic release_n;
 
   psa_reset_sync u_core_reset (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .release_in_n (1'b1),
     .release_n    (release_n),
@@ -78,6 +109,10 @@ module psa_locator
   // Engine scan chains behind their pipeline stages
   logic [15:0]              engine_scan_in;
   logic [15:0]              engine_scan_out;
+
+  // Partition resets
+  logic                     engine_rst_n         [ENGINES];
+  logic                     frontend_rst_n;
 
   // Engine ports
   logic                     engine_search_valid  [ENGINES];
@@ -146,7 +181,7 @@ module psa_locator
 
   psa_engine u_engine0 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (engine_rst_n[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (engine_scan_in[3:0]),
@@ -171,7 +206,7 @@ module psa_locator
 
   psa_engine u_engine1 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (engine_rst_n[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (engine_scan_in[7:4]),
@@ -196,7 +231,7 @@ module psa_locator
 
   psa_frontend u_frontend (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (frontend_rst_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[17:16]),
@@ -217,7 +252,7 @@ module psa_locator
 
   psa_engine u_engine2 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (engine_rst_n[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (engine_scan_in[11:8]),
@@ -242,7 +277,7 @@ module psa_locator
 
   psa_engine u_engine3 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (engine_rst_n[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (engine_scan_in[15:12]),
@@ -297,6 +332,8 @@ module psa_locator
     .rst_n                (rst_n),
     .test_mode            (test_mode),
     .release_n            (release_n),
+    .root_release_n       (root_release_n),
+    .engine_rst_n         (engine_rst_n[0]),
     .search_in_valid      (west_pass_valid),
     .search_in_pass_valid (1'b0),
     .search_in_data       (west_pass_data),
@@ -347,6 +384,8 @@ module psa_locator
     .rst_n                (rst_n),
     .test_mode            (test_mode),
     .release_n            (release_n),
+    .root_release_n       (root_release_n),
+    .engine_rst_n         (engine_rst_n[1]),
     .search_in_valid      (dispatch_valid[1]),
     .search_in_pass_valid (dispatch_valid[0]),
     .search_in_data       (west_data),
@@ -419,6 +458,10 @@ module psa_locator
 
   psa_spine_centre u_spine_centre (
     .clk                (clk),
+    .rst_n              (rst_n),
+    .test_mode          (test_mode),
+    .root_release_n     (root_release_n),
+    .frontend_rst_n     (frontend_rst_n),
     .reset              (reset),
     .port_reset         (port_reset),
     .through_valid      (link_valid[1]),
@@ -455,6 +498,8 @@ module psa_locator
     .rst_n                (rst_n),
     .test_mode            (test_mode),
     .release_n            (release_n),
+    .root_release_n       (root_release_n),
+    .engine_rst_n         (engine_rst_n[2]),
     .search_in_valid      (dispatch_valid[2]),
     .search_in_pass_valid (dispatch_valid[3]),
     .search_in_data       (east_data),
@@ -505,6 +550,8 @@ module psa_locator
     .rst_n                (rst_n),
     .test_mode            (test_mode),
     .release_n            (release_n),
+    .root_release_n       (root_release_n),
+    .engine_rst_n         (engine_rst_n[3]),
     .search_in_valid      (east_pass_valid),
     .search_in_pass_valid (1'b0),
     .search_in_data       (east_pass_data),

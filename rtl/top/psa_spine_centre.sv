@@ -6,8 +6,14 @@ module psa_spine_centre
   import psa_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_mode,
   input  logic                       reset,
   input  logic                       port_reset,
+
+  // Front-end reset
+  input  logic                       root_release_n,
+  output logic                       frontend_rst_n,
 
   // Result chain, west to east
   input  logic                       through_valid,
@@ -44,6 +50,25 @@ module psa_spine_centre
   output logic [31:0]                frontend_cfg_wdata,
   input  logic [31:0]                frontend_cfg_rdata
 );
+
+  // ==========================================================================
+  // Front-end reset
+  // ==========================================================================
+
+  // As at each engine, the front end's rst_n pin comes from a register, so
+  // that the pin is a clocked input timed at every level.
+  logic frontend_rst_q;
+
+  always_ff @(posedge clk) begin
+    frontend_rst_q <= root_release_n;
+  end
+
+  psa_test_mux u_frontend_rst_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_n),
+    .func_value (frontend_rst_q),
+    .value      (frontend_rst_n)
+  );
 
   // ==========================================================================
   // Result relay

@@ -13,6 +13,10 @@ module psa_spine_stage
   input  logic                       test_mode,
   input  logic                       release_n,
 
+  // Engine reset
+  input  logic                       root_release_n,
+  output logic                       engine_rst_n,
+
   // Search bus, from the dispatcher side
   input  logic                       search_in_valid,
   input  logic                       search_in_pass_valid,
@@ -93,6 +97,26 @@ module psa_spine_stage
     .release_n    (),
     .port_reset   (port_reset),
     .reset        (reset)
+  );
+
+  // ==========================================================================
+  // Engine reset
+  // ==========================================================================
+
+  // The engine's rst_n pin is driven from a register beside its south pins,
+  // so that the pin is a clocked input, timed at every level, and the engine
+  // takes the root release at the same edge as the top's core logic.
+  logic engine_rst_q;
+
+  always_ff @(posedge clk) begin
+    engine_rst_q <= root_release_n;
+  end
+
+  psa_test_mux u_engine_rst_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_n),
+    .func_value (engine_rst_q),
+    .value      (engine_rst_n)
   );
 
   // ==========================================================================

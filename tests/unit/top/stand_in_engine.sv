@@ -40,6 +40,24 @@ module psa_engine
   assign scan_out = scan_in;
 
   // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  // The partition's own synchronizer, watched by the testbench
+  logic port_reset;
+  logic reset;
+
+  psa_reset_sync u_reset_sync (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .release_in_n (1'b1),
+    .release_n    (),
+    .port_reset   (port_reset),
+    .reset        (reset)
+  );
+
+  // ==========================================================================
   // Searches
   // ==========================================================================
 

@@ -838,8 +838,9 @@ module top_unit_tb;
     finish_group("TOP_REQUESTS and TOP_CREDITS counters");
   endtask
 
-  // Handshake outputs fall at the second edge after rst_n falls and rise no
-  // earlier than the fifth edge after it rises. An access waits for the core.
+  // Handshake outputs are low from the third edge after rst_n falls and rise
+  // no earlier than the tenth edge after it rises. An access waits for the
+  // core.
   task automatic test_reset();
     logic [31:0] value;
     bit          active;
@@ -869,14 +870,13 @@ module top_unit_tb;
     check(active, "no search on the spine before the reset");
 
     rst_n = 1'b0;
-    @(posedge clk);
-    @(posedge clk);
+    repeat (3) @(posedge clk);
     #1;
     for (int k = 0; k < 140; k++) begin
       active = result_valid || basis_req_valid || dut.trace_ready;
       for (int n = 0; n < ENGINES; n++)
         active = active || dut.engine_search_valid[n] || dut.engine_result_ready[n];
-      check(!active, $sformatf("handshake output high %0d cycles into the reset", k + 2));
+      check(!active, $sformatf("handshake output high %0d cycles into the reset", k + 3));
       @(posedge clk);
       #1;
     end
@@ -892,7 +892,7 @@ module top_unit_tb;
         end
         @(negedge clk);
         rst_n = 1'b1;
-        for (int k = 1; k <= 5; k++) begin
+        for (int k = 1; k <= 9; k++) begin
           @(posedge clk);
           #1;
           check(!dut.trace_ready, $sformatf("trace_ready high at edge %0d after release", k));
@@ -931,6 +931,136 @@ module top_unit_tb;
   endtask
 
   // ==========================================================================
+  // Reset order
+  // ==========================================================================
+
+  // Unit inputs: top core, engines 0 to 3, front end
+  function automatic logic [5:0] unit_inputs();
+    return {dut.u_frontend.rst_n, dut.u_engine3.rst_n, dut.u_engine2.rst_n,
+            dut.u_engine1.rst_n, dut.u_engine0.rst_n, dut.u_core_reset.rst_n};
+  endfunction
+
+  // Synchronizer outputs: top core, spine stages 0 to 3, engines 0 to 3,
+  // front end
+  function automatic logic [9:0] unit_port_resets();
+    return {dut.u_frontend.port_reset,
+            dut.u_engine3.port_reset, dut.u_engine2.port_reset,
+            dut.u_engine1.port_reset, dut.u_engine0.port_reset,
+            dut.u_spine3.port_reset, dut.u_spine2.port_reset,
+            dut.u_spine1.port_reset, dut.u_spine0.port_reset,
+            dut.port_reset};
+  endfunction
+
+  function automatic logic [9:0] unit_resets();
+    return {dut.u_frontend.reset,
+            dut.u_engine3.reset, dut.u_engine2.reset,
+            dut.u_engine1.reset, dut.u_engine0.reset,
+            dut.u_spine3.reset, dut.u_spine2.reset,
+            dut.u_spine1.reset, dut.u_spine0.reset,
+            dut.reset};
+  endfunction
+
+  task automatic check_units(input string when, input logic root, input logic inputs,
+                             input logic port_side, input logic internal);
+    check(dut.root_release_n === root,
+          $sformatf("%s: root release %b, expected %b", when, dut.root_release_n, root));
+    check(unit_inputs() === {6{inputs}},
+          $sformatf("%s: unit reset inputs %b, expected all %b", when, unit_inputs(), inputs));
+    check(unit_port_resets() === {10{port_side}},
+          $sformatf("%s: port-side resets %b, expected all %b", when, unit_port_resets(), port_side));
+    check(unit_resets() === {10{internal}},
+          $sformatf("%s: internal resets %b, expected all %b", when, unit_resets(), internal));
+  endtask
+
+  // Every unit takes the root release through its own register and its own
+  // synchronizer: port-side reset at the second edge after rst_n falls and
+  // internal reset at the third, removed at the eighth and ninth edges after
+  // it rises. trace_ready stands in for event_ready, which the stand-in
+  // front end holds low.
+  task automatic test_reset_order();
+    wait_cycles(20);
+    check_units("before the reset", 1'b1, 1'b1, 1'b0, 1'b0);
+
+    // Assertion, rst_n falls between edges
+    @(negedge clk);
+    rst_n = 1'b0;
+    #1;
+    check(dut.root_sync_n === 3'b000, $sformatf("root stages %b before the first edge", dut.root_sync_n));
+    check_units("rst_n low, no edge yet", 1'b0, 1'b1, 1'b0, 1'b0);
+    for (int edge_count = 1; edge_count <= 6; edge_count++) begin
+      @(posedge clk);
+      #1;
+      check_units($sformatf("edge %0d after rst_n fell", edge_count),
+                  1'b0, 1'b0, edge_count >= 2, edge_count >= 3);
+      check(dut.trace_ready == (edge_count < 3),
+            $sformatf("trace_ready %b at edge %0d after rst_n fell", dut.trace_ready, edge_count));
+    end
+
+    wait_cycles(140);
+
+    // Release
+    @(negedge clk);
+    rst_n = 1'b1;
+    #1;
+    check_units("rst_n high, no edge yet", 1'b0, 1'b0, 1'b1, 1'b1);
+    for (int edge_count = 1; edge_count <= 12; edge_count++) begin
+      @(posedge clk);
+      #1;
+      check_units($sformatf("edge %0d after rst_n rose", edge_count),
+                  edge_count >= 3, edge_count >= 4, edge_count < 8, edge_count < 9);
+      check(dut.trace_ready == (edge_count >= 10),
+            $sformatf("trace_ready %b at edge %0d after rst_n rose", dut.trace_ready, edge_count));
+    end
+
+    // A pulse shorter than a cycle still resets every unit
+    @(negedge clk);
+    rst_n = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    for (int edge_count = 1; edge_count <= 12; edge_count++) begin
+      @(posedge clk);
+      #1;
+      check_units($sformatf("edge %0d after a short pulse", edge_count),
+                  edge_count >= 3, edge_count >= 4, (edge_count >= 2) && (edge_count < 8),
+                  (edge_count >= 3) && (edge_count < 9));
+    end
+
+    wait_cycles(10);
+    reg_expect({PART_TOP, TOP_ID}, LOCATOR_ID);
+    finish_group("reset order: one root, a register per unit, equal edges");
+  endtask
+
+  // In test mode every unit's reset input and every synchronizer output
+  // follow rst_n with no clock edge.
+  task automatic test_reset_bypass();
+    @(negedge clk);
+    test_mode = 1'b1;
+    #1;
+    check_units("test mode, rst_n high", 1'b1, 1'b1, 1'b0, 1'b0);
+
+    @(posedge clk);
+    #100;
+    rst_n = 1'b0;
+    #1;
+    check_units("test mode, rst_n low", 1'b0, 1'b0, 1'b1, 1'b1);
+    #100;
+    rst_n = 1'b1;
+    #1;
+    check(unit_inputs() === 6'h3F, $sformatf("test mode, rst_n high again: unit reset inputs %b", unit_inputs()));
+    check(unit_port_resets() === 10'h000, $sformatf("test mode, rst_n high again: port-side resets %b", unit_port_resets()));
+    check(unit_resets() === 10'h000, $sformatf("test mode, rst_n high again: internal resets %b", unit_resets()));
+
+    // Leaving test mode under a functional reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    apply_reset();
+    check_units("after test mode", 1'b1, 1'b1, 1'b0, 1'b0);
+    reg_expect({PART_TOP, TOP_ID}, LOCATOR_ID);
+    finish_group("reset bypass in test mode");
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -944,6 +1074,8 @@ module top_unit_tb;
     test_results();
     test_counters(requests_total);
     test_reset();
+    test_reset_order();
+    test_reset_bypass();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
