@@ -23,12 +23,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-set height [expr {$core_height($level)}]
-set width  [expr {($macro_area + $repair_allowance * $cell_area) / ($utilization($level) * $height)}]
-
-set pair_width  [expr {2 * $queue_width + $pin_channel}]
-set least_width [expr {2 * $pair_width + 2 * $macro_halo + 15.0}]
-set width [snap [expr {max($width, $least_width)}] $block_grid]
+# The two macro pairs set the width, and the utilization target the height.
+# The front end has no port on its north edge, so it need not reach the top's
+# north strip.
+set pair_width [expr {2 * $queue_width + $pin_channel}]
+set width      [snap [expr {2 * $pair_width + 2 * $macro_halo + 15.0}] $block_grid]
+set height     [expr {($macro_area + $repair_allowance * $cell_area) / ($utilization($level) * $width)}]
+set height     [expr {min(ceil($height / (2 * $row_height)) * 2 * $row_height, $core_height($level))}]
 
 puts [format "Front-end outline %.3f x %.3f um: cells %.0f um2, macros %.0f um2" $width $height $cell_area $macro_area]
 

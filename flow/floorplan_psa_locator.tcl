@@ -32,15 +32,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Partitions
 # ----------------------------------------------------------------------------
 
-# West to east on the spine, each abutting the north strip in R0. The request
-# climbs the wider channel east of the front end; the east column takes what
-# is left.
+# West to east on the spine in R0. The engines reach the north strip, and
+# the shorter front end leaves top rows above it. The request climbs the
+# wider channel east of the front end; the east column takes what is left.
 set x 0.0
 foreach name $partition_order {
   set master [[$block findInst $name] getMaster]
   set partition_width [um [$master getWidth]]
-  set y [expr {$height - $strip - [um [$master getHeight]]}]
-  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x $spine] -orientation R0 -exact
 
   set west($name) $x
   set east($name) [expr {$x + $partition_width}]

@@ -46,7 +46,9 @@ set block_grid 0.432
 # ----------------------------------------------------------------------------
 
 # Utilization counts cells and macros over the core. The synthesized cell
-# area is raised by the repair allowance before the width is worked out.
+# area is raised by the repair allowance before the engine's width and the
+# front end's height are worked out. The front end's height is at most its
+# core height here.
 set utilization(psa_engine)       0.62
 set utilization(psa_frontend)     0.64
 set repair_allowance              1.15

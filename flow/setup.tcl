@@ -79,9 +79,15 @@ proc plain_stage_names {} {
   return [lsort -unique $names]
 }
 
+# Reset registers written inline at the top: the root synchronizer and the
+# register that feeds each unit's own synchronizer. The root's stages have
+# an asynchronous clear, for which the kit has no scan flop.
+set reset_registers {root_sync_n core_rst_q engine_rst_q frontend_rst_q}
+
 proc is_plain_stage {inst_name} {
-  foreach name [plain_stage_names] {
-    if {[regexp "(^|\[./\])${name}\[./_\]" $inst_name]} {
+  global reset_registers
+  foreach name [concat [plain_stage_names] $reset_registers] {
+    if {[regexp "(^|\[./\])${name}\[./_\[\$\]" $inst_name]} {
       return 1
     }
   }
