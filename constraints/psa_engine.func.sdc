@@ -47,50 +47,41 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Search bus and credit
-set_input_delay  {*}$core -max 200 [get_ports {search_valid search_data[*]}]
+set_input_delay  {*}$core -max 210 [get_ports {search_valid search_data[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {search_valid search_data[*]}]
-set_output_delay {*}$core -max 200 [get_ports search_credit]
+set_output_delay {*}$core -max 315 [get_ports search_credit]
 set_output_delay {*}$core -min 0   [get_ports search_credit]
 
 # Basis requests
-set_output_delay {*}$core -max 200 [get_ports {basis_req_valid basis_req_data[*]}]
+set_output_delay {*}$core -max 305 [get_ports {basis_req_valid basis_req_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {basis_req_valid basis_req_data[*]}]
 
 # Results
-set_input_delay  {*}$core -max 200 [get_ports result_ready]
+set_input_delay  {*}$core -max 225 [get_ports result_ready]
 set_input_delay  {*}$core -min 0   [get_ports result_ready]
-set_output_delay {*}$core -max 250 [get_ports result_valid]
+set_output_delay {*}$core -max 385 [get_ports result_valid]
 set_output_delay {*}$core -min 0   [get_ports result_valid]
-set_output_delay {*}$core -max 200 [get_ports {result_data[*]}]
+set_output_delay {*}$core -max 280 [get_ports {result_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {result_data[*]}]
 
 # Configuration bus
-set_input_delay  {*}$core -max 200 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay  {*}$core -max 210 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_output_delay {*}$core -max 200 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$core -max 210 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$core -min 0   [get_ports {cfg_rdata[*]}]
 
 # Fill channel
-set_input_delay  {*}$core -max 355 [get_ports {fill_valid fill_data[*] fill_last}]
+set_input_delay  {*}$core -max 350 [get_ports {fill_valid fill_data[*] fill_last}]
 set_input_delay  {*}$core -min 0   [get_ports {fill_valid fill_data[*] fill_last}]
 
 # Scan and test
-set_input_delay  {*}$core -max 400 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay  {*}$core -max 305 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 270 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
 
-# ----------------------------------------------------------------------------
 # Reset
-# ----------------------------------------------------------------------------
-
-# rst_n asserts asynchronously at the synchronizer's clear pins, so it is
-# bounded from the pin.
-set_max_delay -ignore_clock_latency 300 -from [get_ports rst_n]
-# No hold check on the asynchronous reset
-set_false_path -hold -from [get_ports rst_n]
-
-# An asserted reset passes the synchronizer's cleared stages to the data
-# pins of the stages after them, which is the synchronizer's own job and no
-# timed path. The test bypass is held off in this mode.
-set_false_path -from [get_ports rst_n] -to [all_registers -data_pins]
+# The top drives rst_n from a register on clk, so the pin is timed as a
+# clocked input, with recovery and removal at the synchronizer's clear pins.
+set_input_delay  {*}$core -max 300 [get_ports rst_n]
+set_input_delay  {*}$core -min 0   [get_ports rst_n]

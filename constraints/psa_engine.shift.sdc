@@ -51,7 +51,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-set_input_delay  {*}$core -max 2300 [all_inputs -no_clocks]
+set_input_delay  {*}$core -max 2065 [all_inputs -no_clocks]
 set_input_delay  {*}$core -min 0    [all_inputs -no_clocks]
-set_output_delay {*}$core -max 2300 [all_outputs]
+set_output_delay {*}$core -max 2065 [all_outputs]
 set_output_delay {*}$core -min 0    [all_outputs]

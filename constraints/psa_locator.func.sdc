@@ -88,16 +88,12 @@ set_output_delay {*}$register -min 0   [get_ports {scan_out[20]}]
 # ----------------------------------------------------------------------------
 
 # Both resets assert asynchronously at their synchronizers' clear pins, so
-# each is bounded from its port and has no hold check. One core cycle lets
-# rst_n reach the synchronizer of every partition along the strip.
+# each is bounded from its port and has no hold check. rst_n ends at the
+# root synchronizer at the centre. Each partition's rst_n pin is driven by a
+# register of the spine on clk and is timed by the partition's view.
 set_max_delay -ignore_clock_latency 714  -from [get_ports rst_n]
 # No hold check on the asynchronous core reset
 set_false_path -hold -from [get_ports rst_n]
-
-# The partitions' views carry no arc for rst_n, so the top bounds the wire
-# to their pins itself, with the 300 ps that each partition keeps inside.
-set_max_delay -ignore_clock_latency 414  -from [get_ports rst_n] \
-  -to [get_pins {u_engine*/rst_n u_frontend/rst_n}]
 
 # The register reset has one core cycle to the east column.
 set_max_delay -ignore_clock_latency 714  -from [get_ports reg_rst_n]

@@ -14,8 +14,10 @@ the 714 ps cycle that lies outside the partition. The top's budgets are the
 specification's: 285 ps on the event stream, the basis channels and the
 scan ports, 357 ps on the results, 4 ns on the register port and 2 ns on
 every port in shift mode. The partition budgets below are derived from the
-floorplan and from the slow corner of the kit, and they are revised once
-after the first flat timing run.
+floorplan and from the slow corner of the kit. They were revised once,
+after the first flat timing run across both levels (run P5), as section 6
+describes, and the tables of sections 2 and 3 give the revised budgets
+next to those of the RTL freeze.
 
 The budgets count from the mean clock arrival at the partition's
 registers, as sign-off times them. A port register of the top may lie up to
@@ -48,26 +50,47 @@ register within about 120 um, so an engine keeps most of the cycle. The
 fill ports take the top's 285 ps and the strip's port buffer. The scan
 ports run to a pipeline stage beside the top's scan pins at the south
 centre, which engine 0 reaches over about 410 um of spine. The engine's
-budgets are given in the following table.
+budgets are given in the following table. The frozen budgets were derived
+from the figures above. Each revised budget is the worst flat figure over
+the four engines at SS in run P5 (section 6, column Needed) with a margin
+of 15 ps, rounded up to 5 ps. The margin covers the top's next layout,
+which moves the spine's wires, and the 4 to 6 ps by which hold inside a
+block reads worse flat than alone.
 
 .. table:: Engine port budgets
 
-   ======================================  ==========  ========  =====================================================
-   Port group                              Direction   Delay     Derivation
-   ======================================  ==========  ========  =====================================================
-   ``search_*``, ``result_ready``,         input       200 ps    clock to output 78, repeater 66, wire 30, balance 30
-   ``cfg_*`` inputs
-   ``search_credit``, ``basis_req_*``,     output      200 ps    repeater 66, wire 30, one gate 25, setup 16,
-   ``result_data``, ``cfg_rdata``                                balance 30, rounded up
-   ``result_valid``                        output      250 ps    as above, with the queue's write enable and its
-                                                                 buffers (90) in place of the one gate
-   ``fill_*``                              input       355 ps    top budget 285, port buffer 40, balance 30
-   ``scan_*``, ``test_mode`` (func)        both        400 ps    stage clock to output 70 or setup 30, 410 um of
-                                                                 spine 300, balance 30, rounded up
-   every port (shift)                      both        2300 ps   top budget 2000, spine 185 and its port buffer,
-                                                                 balance 30, rounded up
-   ``rst_n``                               input       300 ps    bound to the synchronizer's clear pins
-   ======================================  ==========  ========  =====================================================
+   ======================================  =========  ======  =======  ==========================================
+   Port group                              Direction  Frozen  Revised  Derivation of the frozen budget
+   ======================================  =========  ======  =======  ==========================================
+   ``search_*`` inputs                     input      200 ps  210 ps   clock to output 78, repeater 66, wire 30,
+                                                                       balance 30
+   ``cfg_*`` inputs                        input      200 ps  210 ps   as ``search_*``
+   ``result_ready``                        input      200 ps  225 ps   as ``search_*``
+   ``cfg_rdata``                           output     200 ps  210 ps   repeater 66, wire 30, one gate 25,
+                                                                       setup 16, balance 30, rounded up
+   ``result_data``                         output     200 ps  280 ps   as ``cfg_rdata``
+   ``basis_req_*``                         output     200 ps  305 ps   as ``cfg_rdata``
+   ``search_credit``                       output     200 ps  315 ps   as ``cfg_rdata``
+   ``result_valid``                        output     250 ps  385 ps   as above, with the queue's write enable
+                                                                       and its buffers (90) for the one gate
+   ``fill_*``                              input      355 ps  350 ps   top budget 285, port buffer 40, balance 30
+   ``scan_*``, ``test_mode`` inputs (func) input      400 ps  305 ps   stage clock to output 70, 410 um of spine
+                                                                       300, balance 30, rounded up
+   ``scan_out`` (func)                     output     400 ps  270 ps   stage setup 30, spine 300, balance 30
+   ``rst_n``                               input      (300)   300 ps   see below
+   every port (shift)                      both       2300    2065 ps  top budget 2000, spine 185 and its port
+                                                      ps               buffer, balance 30, rounded up
+   ======================================  =========  ======  =======  ==========================================
+
+``rst_n`` was an asynchronous input at the RTL freeze, bounded at 300 ps to
+the synchronizer's clear pins. It is now driven by a register in the
+engine's own spine stage (specification, section 2.3), so it is a clocked
+input like ``search_*``. Run P5 has no flat figure for it, so it keeps the
+300 ps: the register's clock to output (78 ps) and up to about 400 um of
+repeated wire (180 ps) fit with the balance allowance, and the clear pins
+of the synchronizer have about 300 ps of the cycle inside. The shift-mode
+budget is the worst flat shift figure of any engine port (the fill inputs,
+2047 ps) with the same margin.
 
 3 Front end
 ===========
@@ -78,37 +101,46 @@ crosses the 20 um spine through a port buffer. ``trace_ready`` is formed
 from the dispatcher's credit counters, and ``trace_valid`` steers the
 dispatcher's credit and select logic, so both take two gates more than a
 plain register input. The front end's budgets are given in the following
-table.
+table. The revised budgets are derived as the engine's.
 
 .. table:: Front-end port budgets
 
-   ======================================  ==========  ========  =====================================================
-   Port group                              Direction   Delay     Derivation
-   ======================================  ==========  ========  =====================================================
-   ``event_*``                             both        355 ps    top budget 285, port buffer 40, balance 30
-   ``scan_*``, ``test_mode`` (func)        both        355 ps    as the event stream
-   ``trace_ready``                         input       250 ps    clock to output 78, two gates 50, repeater 66,
-                                                                 wire 30, balance 30
-   ``trace_valid``                         output      250 ps    repeater 66, wire 30, two gates 50, enable buffer 40,
-                                                                 setup 16, balance 30
-   ``trace_data``, ``cfg_rdata``           output      200 ps    as the engine's south outputs
-   ``cfg_*`` inputs                        input       200 ps    as the engine's south inputs
-   every port (shift)                      both        2300 ps   as the engine
-   ``rst_n``                               input       300 ps    bound to the synchronizer's clear pins
-   ======================================  ==========  ========  =====================================================
+   ======================================  =========  ======  =======  ==========================================
+   Port group                              Direction  Frozen  Revised  Derivation of the frozen budget
+   ======================================  =========  ======  =======  ==========================================
+   ``event_*`` inputs                      input      355 ps  375 ps   top budget 285, port buffer 40, balance 30
+   ``event_ready``                         output     355 ps  375 ps   as the event inputs
+   ``scan_*``, ``test_mode`` inputs (func) input      355 ps  395 ps   as the event stream
+   ``scan_out`` (func)                     output     355 ps  465 ps   as the event stream
+   ``trace_ready``                         input      250 ps  190 ps   clock to output 78, two gates 50,
+                                                                       repeater 66, wire 30, balance 30
+   ``trace_valid``                         output     250 ps  400 ps   repeater 66, wire 30, two gates 50,
+                                                                       enable buffer 40, setup 16, balance 30
+   ``trace_data``                          output     200 ps  220 ps   as the engine's south outputs
+   ``cfg_rdata``                           output     200 ps  110 ps   as the engine's south outputs
+   ``cfg_*`` inputs                        input      200 ps  215 ps   as the engine's south inputs
+   ``rst_n``                               input      (300)   300 ps   as the engine's, from a register at the
+                                                                       centre of the spine
+   every port (shift)                      both       2300    2180 ps  as the engine; revised from the worst
+                                                      ps               flat shift figure (``scan_out``, 2160 ps)
+   ======================================  =========  ======  =======  ==========================================
 
 4 Resets and crossings
 ======================
 
-``rst_n`` and ``reg_rst_n`` assert asynchronously, so in functional mode
-each is bounded by a maximum delay from its port and has no hold check. At
-the top ``rst_n`` has one core cycle (714 ps) to reach every synchronizer,
-of which each partition keeps 300 ps inside, so the top bounds the wire to
-the partition pins at 414 ps. The partitions' timing views carry no arc for
-``rst_n``, so only this bound and flat timing hold that wire. The paths
-from a reset port through the synchronizer's test bypass to register data
-pins are false in functional mode, because the bypass is held off there.
-Shift mode holds both resets inactive.
+``rst_n`` and ``reg_rst_n`` assert asynchronously at their synchronizers,
+so in functional mode each is bounded by a maximum delay of one core cycle
+(714 ps) from its port and has no hold check. ``rst_n`` ends at the root
+synchronizer at the centre of the spine. Every unit takes the core reset
+from its own register on ``clk`` (specification, section 2.3), so each
+partition's ``rst_n`` pin is a clocked input with the budget of sections 2
+and 3. Each partition's timing view times it against ``clk`` as a
+recovery check at its synchronizer's clear pins, and the top times the
+register to the pin against that arc. The paths from a reset port through
+the root synchronizer's cleared stages, and through a test bypass, to
+register data pins are false in functional mode, because the assertion is
+asynchronous there and the bypass is held off. Shift mode holds both
+resets inactive.
 
 Between ``clk`` and ``reg_clk`` every path is bounded, with no hold check.
 The bounds are given in the following table.

@@ -28,42 +28,64 @@ sdc  = ["constraints/psa_engine.shift.sdc"]
 
 # South ports face a spine stage of the top
 [[timing.port]]
-name      = ["search_valid", "search_data*", "result_ready", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+name      = ["search_valid", "search_data*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*", "cfg_rdata*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.200]
+input_ns  = [0.0, 0.210]
+output_ns = [0.0, 0.210]
 
 [[timing.port]]
-name      = ["search_credit", "basis_req_*", "result_data*", "cfg_rdata*"]
+name      = ["result_ready"]
 modes     = ["func"]
-output_ns = [0.0, 0.200]
+input_ns  = [0.0, 0.225]
+
+[[timing.port]]
+name      = ["result_data*"]
+modes     = ["func"]
+output_ns = [0.0, 0.280]
+
+[[timing.port]]
+name      = ["basis_req_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.305]
+
+[[timing.port]]
+name      = ["search_credit"]
+modes     = ["func"]
+output_ns = [0.0, 0.315]
 
 [[timing.port]]
 name      = ["result_valid"]
 modes     = ["func"]
-output_ns = [0.0, 0.250]
+output_ns = [0.0, 0.385]
+
+# The reset comes from a register in the same spine stage
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
 
 # North ports take the top's fill budget and its strip buffer
 [[timing.port]]
 name      = ["fill_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.355]
+input_ns  = [0.0, 0.350]
 
 # Scan ports run to the pipeline stages at the south centre of the top
 [[timing.port]]
 name      = ["scan_en", "test_mode", "scan_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.400]
+input_ns  = [0.0, 0.305]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.270]
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 2.300]
-output_ns = [0.0, 2.300]
+input_ns  = [0.0, 2.065]
+output_ns = [0.0, 2.065]
 
 [[timing.port]]
 name    = ["*"]
@@ -115,7 +137,7 @@ reason = "sign-extension bits of the 12-bit samples in their 16-bit containers, 
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "core reset, asserted asynchronously and released through the partition's own synchronizer"
+reason = "core reset into the partition's own synchronizer, which clears asynchronously and releases on clk; the top drives the pin from a register on clk"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -126,3 +148,40 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after placement, so the RTL leaves the scan ports open"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Each plants the failing case of a serious design review finding in the
+# level's own RTL, and the bench run named must catch it.
+
+# Design review S2: basis requests sent within the quiet period after reset
+[[fault]]
+name  = "s2_quiet_period"
+patch = "tests/faults/s2_quiet_period.patch"
+fails = "bench:run/test=core_reset,case=workload"
+
+# Design review S3: compute reads with no empty cycle for a row write
+[[fault]]
+name  = "s3_row_write_cycle"
+patch = "tests/faults/s3_row_write_cycle.patch"
+fails = "bench:run/test=workload"
+
+# Design review S5: resets taken from the cleared synchronizer stage
+[[fault]]
+name  = "s5_cleared_stage"
+patch = "tests/faults/s5_cleared_stage.patch"
+fails = "bench"
+
+# Design review R4: fill beats taken without the tag check
+[[fault]]
+name  = "r4_fill_tag_check"
+patch = "tests/faults/r4_fill_tag_check.patch"
+fails = "bench:run/test=core_reset,case=workload"
+
+# Design review R5: residual wraps instead of saturating
+[[fault]]
+name  = "r5_residual_wrap"
+patch = "tests/faults/r5_residual_wrap.patch"
+fails = "bench:run/test=lowenergy"

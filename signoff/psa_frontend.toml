@@ -28,29 +28,58 @@ sdc  = ["constraints/psa_frontend.shift.sdc"]
 
 # The event stream takes the top's budget and the spine crossing
 [[timing.port]]
-name      = ["event_*", "scan_en", "test_mode", "scan_in*", "scan_out*"]
+name      = ["event_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.355]
-output_ns = [0.0, 0.355]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name      = ["scan_en", "test_mode", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.395]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.465]
 
 # Searches and configuration face the spine below
 [[timing.port]]
-name      = ["trace_ready", "trace_valid"]
+name      = ["trace_ready"]
 modes     = ["func"]
-input_ns  = [0.0, 0.250]
-output_ns = [0.0, 0.250]
+input_ns  = [0.0, 0.190]
 
 [[timing.port]]
-name      = ["trace_data*", "cfg_*"]
+name      = ["trace_valid"]
 modes     = ["func"]
-input_ns  = [0.0, 0.200]
-output_ns = [0.0, 0.200]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["trace_data*"]
+modes     = ["func"]
+output_ns = [0.0, 0.220]
+
+[[timing.port]]
+name      = ["cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.215]
+
+[[timing.port]]
+name      = ["cfg_rdata*"]
+modes     = ["func"]
+output_ns = [0.0, 0.110]
+
+# The reset comes from a register at the centre of the spine
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 2.300]
-output_ns = [0.0, 2.300]
+input_ns  = [0.0, 2.180]
+output_ns = [0.0, 2.180]
 
 [[timing.port]]
 name    = ["*"]
@@ -89,7 +118,7 @@ reason = "the front end's writable registers hold 16 bits at most, and the upper
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "core reset, asserted asynchronously and released through the partition's own synchronizer"
+reason = "core reset into the partition's own synchronizer, which clears asynchronously and releases on clk; the top drives the pin from a register on clk"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -100,3 +129,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after placement, so the RTL leaves the scan ports open"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Each plants the failing case of a serious design review finding in the
+# level's own RTL, and the bench run named must catch it.
+
+# Design review S1: core trace scaled by the hit segment's reciprocal
+[[fault]]
+name  = "s1_core_reciprocal"
+patch = "tests/faults/s1_core_reciprocal.patch"
+fails = "bench:run/test=twohit"
