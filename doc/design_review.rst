@@ -62,7 +62,8 @@ or run that covers it.
        search with an error status.
      - Testbench runs ``+test=core_reset`` (reset at beat 100 of a fine
        fill) and ``+test=fill_errors`` (short, long and unrequested fills).
-       Both pass.
+       Both pass. Fault ``r4_fill_tag_check`` fails the bench run
+       ``core_reset``, and ``fill_errors`` as well.
    * - R5
      - With 150 in the segment and 1,180 in a neighbour the core reached 8.9
        and wrapped in a 12-bit residual.
@@ -70,7 +71,8 @@ or run that covers it.
      - Normalized samples and residuals saturate, as the specification,
        sections 4.4 and 6.4, states.
      - Testbench run ``+test=lowenergy`` against the reference model.
-       Passes.
+       Passes. Fault ``r5_residual_wrap`` fails the bench run
+       ``lowenergy``.
    * - R6
      - A core reset cleared the read data while the acknowledge was
        crossing.
@@ -79,7 +81,8 @@ or run that covers it.
        in the register domain, an interrupted access is performed after the
        reset.
      - Testbench run ``+test=read_crossing``, ``rst_n`` in each core cycle
-       of a read's acknowledge crossing. Passes.
+       of a read's acknowledge crossing. Passes. Fault
+       ``r6_read_data_reset`` fails the bench run ``read_crossing``.
    * - R7
      - At 12 lanes a search takes 2,800 cycles on each engine, exactly the
        demand.
@@ -140,7 +143,8 @@ reference model.
      - The core trace is scaled by the reciprocal of the core energy
        (specification, section 4.4).
      - Testbench run ``+test=twohit`` and the reference model's own test
-       of it. Both pass.
+       of it. Both pass. Fault ``s1_core_reciprocal`` fails the bench run
+       ``twohit``.
    * - S2
      - A short core reset cleared the sequence numbers while a coarse fill
        waited in the basis memory, so the old fill matched the first new
@@ -150,7 +154,8 @@ reference model.
        the basis memory ends every fill within 4,000 cycles of its request
        (specification, sections 6.6 and 7.2).
      - Testbench run ``+test=core_reset``, with a core reset while a coarse
-       request waits behind a fine fill. Passes.
+       request waits behind a fine fill. Passes. Fault ``s2_quiet_period``
+       fails the bench run ``core_reset``.
    * - S3
      - At 32 lanes the compute reads the single-port trace queue every
        cycle, so a search arriving during a phase has no write cycle.
@@ -159,6 +164,7 @@ reference model.
        empty cycle down the lanes (specification, section 6.1).
      - Testbench run ``+test=workload``, in which searches arrive during
        compute phases, and the engine's unit test of the row-write stall.
+       Fault ``s3_row_write_cycle`` fails the bench run ``workload``.
    * - S4
      - A core reset counted only from the synchronizer and pipeline let the
        core restart an acknowledged write after the master had changed
@@ -178,8 +184,12 @@ reference model.
        asserts on a clock edge (specification, section 2.3).
      - Testbench check, in every run of ``tb/psa_tb.sv``, that core and
        register outputs move only at their own clock edges, also when a
-       reset falls between edges. It fails on a copy of the reset
-       synchronizer whose output is taken from the cleared stage.
+       reset falls between edges. Fault ``s5_cleared_stage``, which takes
+       the synchronizer's output from the cleared stage, fails every bench
+       run. It is caught by the reset-window check (``event_ready`` not low
+       in core reset), because the reset is then removed two edges early.
+       The clock-edge check does not fire on it, because every port
+       register is reset synchronously.
 
 3 Changes from the layout runs
 ==============================

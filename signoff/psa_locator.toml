@@ -60,17 +60,10 @@ model = ["models/fakeram7_64x256.sv"]
 # ----------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_engine*.rst_n", "u_frontend.rst_n"]
-modes  = ["func"]
-reason = "each partition takes rst_n into its own three-stage synchronizer, which the partition's own sign-off checks"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "core reset, asserted asynchronously and released through each level's own synchronizer"
+reason = "core reset, asserted asynchronously and released through the root synchronizer at the centre; each unit takes it from its own register on clk"
 
 [[crossing]]
 scheme = "static"
@@ -113,3 +106,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after placement, so the RTL leaves the scan ports open"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Each plants the failing case of a serious design review finding in the
+# level's own RTL, and the bench run named must catch it.
+
+# Design review R6: core read-data register cleared by the core reset
+[[fault]]
+name  = "r6_read_data_reset"
+patch = "tests/faults/r6_read_data_reset.patch"
+fails = "bench:run/test=read_crossing"
