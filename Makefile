@@ -27,6 +27,7 @@ OWN_CHECKS :=
 include tools/synth.mk
 include tools/equiv.mk
 -include tools/pnr.mk
+include tools/views.mk
 include model/cases.mk
 include tools/scan.mk
 include tools/checks.mk
@@ -104,15 +105,22 @@ early: synth
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The levels run one at a time, partitions first, because the top reads
-# their reports and a whole run takes most of the machine's memory.
-# SIGNOFF_RECORD=--record renews the figures in runs/signoff.csv, which a
-# whole run holds the layout to.
+# The partitions run side by side and the top after both have ended,
+# because the top reads their reports and its own run takes most of the
+# machine's memory. SIGNOFF_RECORD=--record renews the figures in
+# runs/signoff.csv, which a whole run holds the layout to.
+PARTITION_LEVELS := psa_engine psa_frontend
+
 signoff: layout
-	@failed=0; \
-	for level in $(LEVELS); do \
+	@failed=0; pids=; \
+	for level in $(PARTITION_LEVELS); do \
+	  mkdir -p build/$$level; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_RECORD) \
-	    --out build/$$level/signoff || failed=1; \
+	    --out build/$$level/signoff > build/$$level/signoff.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for level in $(PARTITION_LEVELS); do tail -n 30 build/$$level/signoff.log; done; \
+	$(SIGNOFF) run signoff/psa_locator.toml -j $(THREADS) $(SIGNOFF_RECORD) \
+	  --out build/psa_locator/signoff || failed=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) || failed=1;) \
 	exit $$failed
