@@ -87,7 +87,7 @@ set reset_registers {root_sync_n core_rst_q engine_rst_q frontend_rst_q}
 proc is_plain_stage {inst_name} {
   global reset_registers
   foreach name [concat [plain_stage_names] $reset_registers] {
-    if {[regexp "(^|\[./\])${name}\[./_\[\$\]" $inst_name]} {
+    if {[regexp "(^|\[./\])${name}\[./_\[\$\\\\\]" $inst_name]} {
       return 1
     }
   }
