@@ -66,7 +66,10 @@ The following table gives the clocks in each mode.
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
 are 1 and both resets are held inactive. ``test_mode`` bypasses the reset
-synchronizers and forces every clock gate open. Scan chains never mix
+synchronizers and forces every clock gate open. ``test_mode`` may change
+only while ``rst_n`` is low, and a reset of at least the minimum length
+(section 2.3) must follow its fall, because the bypass cells feed the
+synchronizers' clear pins and can glitch while their select changes. Scan chains never mix
 ``clk`` and ``reg_clk`` registers, and the synchronizer stages are not on any
 chain.
 
@@ -108,11 +111,15 @@ each engine and the front end are units, and each takes its reset input
 from its own plain register on ``clk``: the engines' registers stand in
 their spine stages beside the engines' south pins, and those of the front
 end and the top's core logic at the centre. Every unit is therefore the
-same number of stages from ``rst_n`` and enters and leaves reset at the
-same edge, so the top never sends a search, returns a credit, grants a
-request or offers a result to a unit that is still in reset, and no unit
-offers the top a transfer while the top is in reset. Counted from the
-top's ``rst_n`` port:
+same number of stages from ``rst_n``. The root's release is a clocked
+signal, so every unit leaves reset at the same edge, and the top never
+sends a search, returns a credit, grants a request or offers a result to
+a unit that is still in reset, and no unit offers the top a transfer while
+the top is in reset. The root's assertion is not clocked, so a unit
+register that samples it in its setup window can take it one edge after
+the others. A unit can thus enter reset one edge after its neighbours,
+and a transfer between them in that cycle is dropped on both sides with
+the rest of their state. Counted from the top's ``rst_n`` port:
 
 .. table:: Core reset at the top's ports
 
@@ -126,8 +133,10 @@ top's ``rst_n`` port:
    ``event_ready`` first high             tenth after ``rst_n`` rises
    =====================================  ===============================
 
-A ``rst_n`` edge that falls in the setup window of the first stage can be
-taken one edge later, so every figure above may be one edge later.
+At release, a ``rst_n`` edge in the setup window of the root's first
+stage can be taken one edge later. At assertion, a unit whose register
+samples the root in its setup window takes the reset one edge later.
+Every figure above may thus be one edge later.
 ``reg_rst_n`` has its own synchronizer at the register port, with the
 timing of a unit's own reset input counted in ``reg_clk`` edges.
 
@@ -161,10 +170,13 @@ as follows, and stay so until the reset is removed:
 
 * With ``rst_n`` low and ``clk`` running, every core-domain output of the
   top (``event_ready``, ``basis_req_valid``, ``result_valid``) is defined
-  and low from the fourth rising edge of ``clk``.
+  and low from the fifth rising edge of ``clk``. The port registers are
+  cleared by the port-side reset at the fourth edge, and ``result_valid``
+  follows the result queue's pointers, which the internal reset clears at
+  the fifth.
 * With ``reg_rst_n`` low and ``reg_clk`` running, ``reg_ack`` is defined
-  and low, and ``reg_rdata`` defined, from the third rising edge of
-  ``reg_clk``.
+  and low from the third rising edge of ``reg_clk``, and ``reg_rdata`` is
+  defined and 0 from the fourth.
 
 These counts include one edge for a reset input that is low from the start
 and reaches the first stage only at the first clock edge.
