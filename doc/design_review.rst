@@ -231,3 +231,167 @@ the run that found it.
        ``psa_test_mux``, which the case value of ``test_mode`` cuts.
      - Sign-off crossing check at each level, and the equivalence of each
        routed netlist with ``test_mode`` left free.
+
+4 Review of the reset distribution
+==================================
+
+The core reset distribution of commit 0a701de, one root synchronizer at the
+centre of the spine and a plain register per unit, was reviewed against the
+specification, section 2.3, by a reviewer who had no part in the change.
+Cases were worked through the RTL, the constraints and the partitions'
+timing views. Where a row says so, a case was also simulated on the RTL in
+a review simulation that is not kept in the repository.
+
+.. list-table:: Findings on the reset distribution
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``rst_n`` falls just before a clock edge. The root's cleared stages
+       drop ``root_release_n`` between edges, and the six unit registers,
+       up to about 440 um apart, sample it at that edge. Each can take the
+       new value or the old one, or go metastable with its output on the
+       clear pins of its unit's synchronizer. Units can then enter reset
+       one edge apart, although section 2.3 says that every unit enters
+       reset at the same edge. A search, credit, result or request in that
+       cycle is offered by or to a side already in reset, and both sides
+       discard it with the rest of their state. At the top's ports the
+       reset takes effect at most one edge late.
+     - minor
+     - Correct section 2.3. At assertion the unit registers sample an
+       asynchronous fall, so units can enter reset one edge apart, and the
+       allowance of one edge at assertion comes from these registers, not
+       from the root's first stage. If equal edges are wanted at assertion
+       too, a plain stage after the root's cleared stages makes the root
+       output change only at clock edges, at the cost of one more edge in
+       each direction.
+     - open. An RTL simulation samples every register at the same instant
+       and cannot show the spread.
+   * - C2
+     - ``test_mode`` falls while ``rst_n`` is high. The six kept AO22 cells
+       that drive a unit's reset input (``u_core_rst_bypass``,
+       ``u_engine_rst_bypass`` and ``u_frontend_rst_bypass``) have a static
+       hazard when both data inputs are 1 and the select and its inverse
+       cross, and the glitch reaches the clear pins of the unit's
+       synchronizer. In a review simulation with the unit bench's stand-in
+       partitions and a delay of 15 ps on the inverted select, every unit's
+       reset input pulsed low and every unit went through its reset again,
+       with three edges of internal reset. In silicon the pulse differs from
+       cell to cell, so a unit could reset alone or a synchronizer could be
+       left metastable. Before the change the only bypass cells were those
+       inside each synchronizer, which feed synchronous resets. The
+       zero-delay RTL does not show the glitch.
+     - minor
+     - State in section 2.2 that ``test_mode`` changes only while ``rst_n``
+       is low, and that ``rst_n`` stays low for its minimum length after
+       ``test_mode`` falls. The bench's test-mode reset lowers
+       ``test_mode`` 16 cycles after ``rst_n`` rises and should lower it
+       while ``rst_n`` is still low.
+     - open
+   * - C3
+     - Power-up with ``rst_n`` low from the start. Section 2.3 gives the
+       fourth edge for every core-domain output and says that the count
+       includes one edge for a reset that reaches the first stage only at
+       the first clock edge. With that edge the root clears at edge 1, the
+       unit registers take 0 at edge 2, and the port-side and internal
+       resets follow at edges 3 and 4. A four-state review simulation of
+       the whole design in this case gave ``event_ready`` and
+       ``basis_req_valid`` defined from the fourth edge and
+       ``result_valid`` only from the fifth, because the read pointer that
+       selects its flag is cleared by the internal reset alone. With
+       ``rst_n`` applied before the first edge the counts were the third,
+       third and fourth.
+     - minor
+     - In section 2.3 give the fifth edge with the stated allowance, or
+       state that ``rst_n`` clears the root before the first edge and keep
+       the fourth.
+     - open
+   * - C4
+     - Timing of the new paths. ``root_release_n`` runs from the root near
+       the centre (x about 509 um) to the register of engine 0, whose
+       ``rst_n`` pin lies at x = 71 um, so about 440 um in one cycle. The
+       register then drives the partition pin within the 300 ps budget.
+       The engines' timing views ask the pin to hold for 75 to 182 ps
+       after the clock (removal at the synchronizer behind the engine's
+       clock tree), which a register beside the pin does not give without
+       hold buffers. No layout or flat timing of the top with the change
+       has been run, and no placement rule keeps each register beside its
+       pin.
+     - minor
+     - Lay out the top with the change and run flat timing with the
+       partition views at every corner, with hold repair on the five
+       partition reset nets. The latest synthesis of the top keeps the six
+       registers apart, which this relies on.
+     - open
+   * - C5
+     - Assertion through clear-to-output arcs. At the first edge after
+       ``rst_n`` falls, ``core_rst_q`` clears the core synchronizer, whose
+       ``release_n`` falls and must reach the plain stages of the four
+       spine stages, up to about 440 um away, before the second edge. In
+       each partition the pin clears the synchronizer, whose output must
+       reach its first plain stage. These paths now start at a clock but
+       run through clear-to-output arcs, which the timing analysis leaves
+       untimed by default, and no script of the flow enables them. A spine
+       stage that misses the edge enters reset one edge after the core,
+       with the outcome of C1.
+     - note
+     - Time these paths in the top's flat timing with preset and clear
+       arcs enabled, or accept them on the reasoning of C1.
+     - open
+   * - C6
+     - Scan test. In test mode each unit's reset input is ``rst_n`` through
+       one kept AO22, and the unit's own bypass adds another, so ATPG
+       controls every reset straight from the pin, as before the change.
+       The three root stages and the six unit registers are on no chain,
+       and the bypass cells block their outputs in test mode, so no scan
+       pattern observes them. A stuck-at-1 fault on an engine's register
+       would leave that engine without a functional reset.
+     - note
+     - None needed in the RTL. The production test should include one
+       functional reset followed by reads of reset values in every
+       partition.
+     - open. The scan shift check (``make scan-shift``) covers the chains
+       only.
+   * - C7
+     - Edge counts and release, a case found correct. With the real
+       partitions in a review simulation, the port-side and internal
+       resets asserted at the second and third edges after ``rst_n`` fell,
+       were removed at the eighth and ninth after it rose, and
+       ``event_ready`` rose at the tenth, as section 2.3 gives. Every unit,
+       the spine stages' local copies included, changed at the same edges,
+       so no transfer crosses a partition boundary while one side is in
+       reset. A rise of ``rst_n`` in the recovery window of the root's
+       first stage delays every unit by the same edge, where the separate
+       synchronizers of the earlier design could release one edge apart.
+       The first transfer across a partition boundary after release, a
+       register access held through the reset, reached engine 3 at the
+       fourteenth edge. ``FILL_QUIET_CYCLES`` counts from each engine's release at the
+       ninth edge, and ``basis_req_valid`` is low from the third edge after
+       ``rst_n`` falls, so the 4,096 cycles still cover every fill in
+       flight. The minimum of 128 cycles still covers the three edges of
+       assertion.
+     - note
+     - None needed.
+     - Top unit bench ``tests/unit/top/top_unit_tb.sv``, group
+       ``reset order``, with stand-in partitions and ``trace_ready`` in
+       place of ``event_ready``. ``event_ready`` at the tenth edge with the
+       real front end was seen only in the review simulation.
+   * - C8
+     - ``rst_n`` pulse shorter than a cycle, a case found correct. The
+       root's stages clear at once and refill over three edges, so every
+       unit register holds 0 for three edges and every unit gets the same
+       reset, with the internal reset from the third edge after the fall to
+       the ninth after the rise. Below the 128-cycle minimum the
+       register-port rule of section 8.3 does not hold. A runt below the
+       clear pin's minimum pulse width can leave the root's last stage
+       metastable, and the six unit registers may then resolve differently,
+       so one unit could reset alone. Before the change the separate
+       synchronizer of every unit had the same exposure.
+     - note
+     - None needed, because ``rst_n`` must meet its minimum length.
+     - Top unit bench, group ``reset order``, with a pulse of 100 ps.
