@@ -44,6 +44,11 @@ puts [format "Routed: setup %.1f ps, hold %.1f ps, %d slew and load violations, 
 set eco_slew_margin 20
 set port_buffer     BUFx4f_ASAP7_75t_R
 
+# Flat timing counts the top's port delays from the mean clock arrival of
+# every register, partitions' included, which lies about 8 ps before that
+# of the top's own registers. The last repair keeps that much and more.
+set eco_setup_margin 15
+
 # Only a design that misses its timing, a slew or load limit or a port
 # buffer is touched. Fillers leave room for the new cells, the edited nets
 # are routed again, and the fillers come back.
@@ -52,7 +57,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0 || $bare > 0} {
   global_route -start_incremental
   buffer_bare_ports $port_buffer
   repair_design_all_modes $eco_slew_margin
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold  -hold_margin  $eco_hold_margin
   detailed_placement
   global_route -end_incremental
