@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : four-state reset and request latency simulations
+# checks.mk : four-state reset, four-state bench and request latency
 # ============================================================================
 
 FOURSTATE_SIM  ?= poppy
@@ -10,11 +10,12 @@ CHECKS_DIR     ?= build/checks
 PYTHON         ?= python3
 
 CHECK_RTL      := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/psa_locator.json)
+CHECK_BENCH    := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/psa_locator.json)
 CHECK_MODELS   := $(wildcard models/*.sv)
 
-OWN_CHECKS     += fourstate latency
+OWN_CHECKS     += fourstate bench-fourstate latency
 
-.PHONY: fourstate fourstate-bad latency latency-bad
+.PHONY: fourstate fourstate-bad fourstate-early-bad bench-fourstate bench-fourstate-bad latency latency-bad
 
 # ----------------------------------------------------------------------------
 # Four-state reset
@@ -22,11 +23,11 @@ OWN_CHECKS     += fourstate latency
 
 FOURSTATE_BENCH := tests/fourstate/psa_fourstate_tb.sv
 
-# $(1) RTL files, $(2) folder. No two-state option is given, so every
-# register starts at X.
+# $(1) RTL files, $(2) folder, $(3) bench if not the usual one. No
+# two-state option is given, so every register starts at X.
 define run_fourstate
 	mkdir -p $(2); \
-	timeout $(CHECK_TIMEOUT) $(FOURSTATE_SIM) sim $(CHECK_MODELS) $(1) $(FOURSTATE_BENCH) \
+	timeout $(CHECK_TIMEOUT) $(FOURSTATE_SIM) sim $(CHECK_MODELS) $(1) $(or $(3),$(FOURSTATE_BENCH)) \
 	  --top psa_fourstate_tb --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
 	  > $(2)/sim.log 2>&1; \
 	status=$$?; \
@@ -52,6 +53,73 @@ fourstate-bad:
 	 && grep -q "FOURSTATE FAIL" $(FOURSTATE_BAD)/sim.log \
 	 && awk '$$1 == "basis_req_valid" && $$4 > 0 { found = 1 } END { exit !found }' $(FOURSTATE_BAD)/sim.log \
 	 && echo "fourstate-bad: the check failed as expected"
+
+# A copy of the bench expects the outputs in reset one edge earlier than the
+# specification gives (clk edge 3, reg_clk edge 2). The outputs become
+# defined exactly at the edges given, so both counts must then fail.
+FOURSTATE_EARLY := $(CHECKS_DIR)/fourstate_early
+
+fourstate-early-bad:
+	@mkdir -p $(FOURSTATE_EARLY)
+	@sed -e 's/CORE_DEFINED_EDGE = 4;/CORE_DEFINED_EDGE = 3;/' -e 's/REG_DEFINED_EDGE  = 3;/REG_DEFINED_EDGE  = 2;/' \
+	  $(FOURSTATE_BENCH) > $(FOURSTATE_EARLY)/psa_fourstate_tb.sv
+	@changed=$$(diff $(FOURSTATE_BENCH) $(FOURSTATE_EARLY)/psa_fourstate_tb.sv | grep -c "^>"); \
+	 [ $$changed -eq 2 ] || { echo "fourstate-early-bad: the patch changed $$changed lines, not 2"; exit 1; }
+	@$(call run_fourstate,$(CHECK_RTL),$(FOURSTATE_EARLY),$(FOURSTATE_EARLY)/psa_fourstate_tb.sv); \
+	 [ $$status -ne 0 ] \
+	 && grep -q "FOURSTATE FAIL" $(FOURSTATE_EARLY)/sim.log \
+	 && grep -Eq "^core outputs low in reset from clk edge 3 .* [1-9][0-9]* faults$$" $(FOURSTATE_EARLY)/sim.log \
+	 && grep -Eq "^reg_ack low .* from reg_clk edge 2 .* [1-9][0-9]* faults$$" $(FOURSTATE_EARLY)/sim.log \
+	 && echo "fourstate-early-bad: the check failed as expected"
+
+# ----------------------------------------------------------------------------
+# Four-state bench
+# ----------------------------------------------------------------------------
+
+# $(1) RTL files, $(2) folder, $(3) pattern of the runs to make (all when
+# empty). Every run of the top's bench that the design file lists, in four
+# states from an unknown start. A run passes only on exit 0 with BENCH PASS
+# as its verdict; runs and failed count them.
+define run_bench_fourstate
+	mkdir -p $(2); runs=0; failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  timeout $(CHECK_TIMEOUT) $(FOURSTATE_SIM) sim $(CHECK_MODELS) $(1) $(CHECK_BENCH) \
+	    --top psa_tb --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $$args \
+	    < /dev/null > $(2)/$$name.log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)$$" $(2)/$$name.log | tail -1); \
+	  runs=$$((runs + 1)); \
+	  [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  printf "%-34s %s\n" "$$name" "$${verdict:-no verdict (exit $$status)}"; \
+	  grep "^ERROR" $(2)/$$name.log | head -3 | sed 's/^/    /'; \
+	done < <($(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	           designs/psa_locator.json | grep -E -- '$(3)')
+endef
+
+BENCH_FOURSTATE := $(CHECKS_DIR)/bench_fourstate
+
+bench-fourstate:
+	@$(call run_bench_fourstate,$(CHECK_RTL),$(BENCH_FOURSTATE),); \
+	 echo "bench-fourstate: $$failed of $$runs runs failed"; \
+	 [ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+
+# The arbiter's pending flags lose their reset in a copy of the RTL, as for
+# fourstate-bad. The check passes only if the basic run then fails on
+# basis_req_valid within the engines' quiet time after the core reset, which
+# the intact RTL does not show.
+BENCH_FOURSTATE_BAD := $(CHECKS_DIR)/bench_fourstate_bad
+
+bench-fourstate-bad:
+	@mkdir -p $(BENCH_FOURSTATE_BAD)
+	@sed "s/pending_q <= '0;/pending_q <= pending_q;/" rtl/top/psa_request_arbiter.sv \
+	  > $(BENCH_FOURSTATE_BAD)/psa_request_arbiter.sv
+	@changed=$$(diff rtl/top/psa_request_arbiter.sv $(BENCH_FOURSTATE_BAD)/psa_request_arbiter.sv | grep -c "^>"); \
+	 [ $$changed -eq 1 ] || { echo "bench-fourstate-bad: the patch changed $$changed lines, not 1"; exit 1; }
+	@$(call run_bench_fourstate,$(subst rtl/top/psa_request_arbiter.sv,$(BENCH_FOURSTATE_BAD)/psa_request_arbiter.sv,$(CHECK_RTL)),$(BENCH_FOURSTATE_BAD),^\+test=basic$$); \
+	 [ $$runs -eq 1 ] && [ $$failed -eq 1 ] \
+	 && grep -Eq "basis_req_valid high [0-9]+ cycles after the core reset" "$(BENCH_FOURSTATE_BAD)/test=basic.log" \
+	 && echo "bench-fourstate-bad: the check failed as expected"
 
 # ----------------------------------------------------------------------------
 # Fine-request latency
