@@ -235,16 +235,21 @@ module psa_tb;
   // Reset windows and port checks
   // ==========================================================================
 
-  // The internal reset asserts at the second rising edge after the input
-  // falls and is removed at the fifth after it rises, so the ports sampled at
-  // edges fall+3 to rise+5 must all be low. With test_mode high the
-  // synchronizers are bypassed and the reset acts at the first edge in either
-  // direction, so the window becomes fall+2 to rise+1.
+  // The bench samples at each rising edge the value that the previous edge
+  // produced, so a port that the reset clears at edge k reads low from the
+  // sample at edge k+1. With test_mode high the synchronizers are bypassed,
+  // and the bench takes the reset to act at the first edge in either
+  // direction, so the window runs from the sample at fall+2 to rise+1.
   int  core_fall_edges;
   int  core_rise_edges;
+  int  core_low_edges;
   bit  core_reset_seen;
   bit  core_bypassed;
   bit  core_window;
+  bit  core_live;
+  bit  core_live_high;
+  int  core_resets;
+  int  minimum_resets;
   int  reg_fall_edges;
   int  reg_rise_edges;
   bit  reg_reset_seen;
@@ -252,21 +257,49 @@ module psa_tb;
   real clk_edge_time;
   real reg_edge_time;
 
+  bit          valid_before;
+  bit          first_beat_held;
+  int          first_beats_taken;
+  bit          result_waiting;
+  logic [127:0] result_before;
+  bit          request_waiting;
+  logic [31:0] request_before;
+  int          requests_taken;
+  int          falls_in_event;
+  int          falls_with_result;
+  int          falls_with_request;
+
   initial begin
-    core_fall_edges  = 0;
-    core_rise_edges  = 0;
-    core_reset_seen  = 1'b0;
-    core_bypassed    = 1'b0;
-    core_window      = 1'b0;
-    reg_fall_edges   = 0;
-    reg_rise_edges   = 0;
-    reg_reset_seen   = 1'b0;
-    judging          = 1'b0;
-    core_settled     = 1'b0;
-    register_settled = 1'b0;
-    started          = 1'b0;
-    clk_edge_time    = 0.0;
-    reg_edge_time    = 0.0;
+    core_fall_edges    = 0;
+    core_rise_edges    = 0;
+    core_low_edges     = 0;
+    core_reset_seen    = 1'b0;
+    core_bypassed      = 1'b0;
+    core_window        = 1'b0;
+    core_live          = 1'b0;
+    core_live_high     = 1'b0;
+    core_resets        = 0;
+    minimum_resets     = 0;
+    reg_fall_edges     = 0;
+    reg_rise_edges     = 0;
+    reg_reset_seen     = 1'b0;
+    judging            = 1'b0;
+    core_settled       = 1'b0;
+    register_settled   = 1'b0;
+    started            = 1'b0;
+    clk_edge_time      = 0.0;
+    reg_edge_time      = 0.0;
+    valid_before       = 1'b0;
+    first_beat_held    = 1'b0;
+    first_beats_taken  = 0;
+    result_waiting     = 1'b0;
+    result_before      = '0;
+    request_waiting    = 1'b0;
+    request_before     = '0;
+    requests_taken     = 0;
+    falls_in_event     = 0;
+    falls_with_result  = 0;
+    falls_with_request = 0;
   end
 
   always @(negedge rst_n)
@@ -277,12 +310,21 @@ module psa_tb;
 
   always @(posedge clk) begin
     clk_edge_time = $realtime;
+
+    // Edge counts
     if (!rst_n) begin
+      if (core_fall_edges == 0)
+        core_resets++;
       core_fall_edges++;
       core_rise_edges = 0;
       core_reset_seen = 1'b1;
       core_bypassed   = test_mode;
     end else begin
+      if (core_fall_edges > 0) begin
+        core_low_edges = core_fall_edges;
+        if (core_low_edges == CORE_RESET_MIN && !core_bypassed)
+          minimum_resets++;
+      end
       core_fall_edges = 0;
       if (core_rise_edges < 1_000_000_000)
         core_rise_edges++;
@@ -291,8 +333,20 @@ module psa_tb;
     if (core_bypassed)
       core_window = (!rst_n && core_fall_edges >= 2) || (rst_n && core_reset_seen && core_rise_edges <= 1);
     else
-      core_window = (!rst_n && core_fall_edges >= 3) || (rst_n && core_reset_seen && core_rise_edges <= 5);
+      core_window = (!rst_n && core_fall_edges > CORE_ASSERT_EDGE)
+                    || (rst_n && core_reset_seen && core_rise_edges <= CORE_RELEASE_EDGE + 1);
 
+    // Sampled cycles in which the ports follow their own rules: from the
+    // sample after event_ready may first rise to the last sample before the
+    // internal reset asserts.
+    if (rst_n) begin
+      core_live      = core_reset_seen && core_rise_edges > CORE_RELEASE_EDGE + 1;
+      core_live_high = core_live;
+    end else begin
+      core_live = core_live_high && core_fall_edges <= (core_bypassed ? 1 : CORE_ASSERT_EDGE);
+    end
+
+    // Ports in reset
     if (core_window) begin
       if (event_ready !== 1'b0)
         fail("event_ready not low in core reset");
@@ -302,7 +356,45 @@ module psa_tb;
         fail("result_valid not low in core reset");
     end
 
-    core_settled <= rst_n && core_reset_seen && core_rise_edges >= 6;
+    // Offers held up to the internal reset
+    if (!rst_n && core_fall_edges == 1) begin
+      falls_with_result  += int'(result_waiting);
+      falls_with_request += int'(request_waiting);
+    end
+    if (!rst_n && core_live) begin
+      if (result_waiting && (result_valid !== 1'b1 || result_data !== result_before))
+        fail("result_valid dropped before the internal reset asserted");
+      if (request_waiting && (basis_req_valid !== 1'b1 || basis_req_data !== request_before))
+        fail("basis_req_valid dropped before the internal reset asserted");
+    end
+    result_waiting  = core_live && result_valid === 1'b1 && result_ready !== 1'b1;
+    result_before   = result_data;
+    request_waiting = core_live && basis_req_valid === 1'b1 && basis_req_ready !== 1'b1;
+    request_before  = basis_req_data;
+
+    // First transfers after a functional reset
+    if (rst_n && core_reset_seen && !core_bypassed) begin
+      if (core_rise_edges == CORE_RELEASE_EDGE + 1)
+        first_beat_held = event_valid === 1'b1 && !valid_before;
+      if (core_rise_edges == CORE_RELEASE_EDGE + 2) begin
+        if (event_ready !== 1'b1)
+          fail($sformatf("event_ready not high after edge %0d from the rise of rst_n", CORE_RELEASE_EDGE + 1));
+        else if (first_beat_held && event_valid === 1'b1)
+          first_beats_taken++;
+      end
+      if (core_rise_edges > CORE_RELEASE_EDGE + 1 && core_rise_edges <= CORE_RELEASE_EDGE + FILL_QUIET_CYCLES
+          && basis_req_valid !== 1'b0)
+        fail($sformatf("basis_req_valid high %0d cycles after the core reset", core_rise_edges - CORE_RELEASE_EDGE - 1));
+    end
+    valid_before = event_valid === 1'b1;
+
+    // No result leaves a reset before a basis request has been taken.
+    if (core_live && rst_n && requests_taken == 0 && result_valid !== 1'b0)
+      fail("result_valid high after the core reset before any basis request was taken");
+
+    check_room();
+
+    core_settled <= rst_n && core_reset_seen && core_rise_edges > CORE_RELEASE_EDGE;
     if (core_settled)
       started <= 1'b1;
   end
@@ -319,12 +411,13 @@ module psa_tb;
         reg_rise_edges++;
     end
 
-    if ((!reg_rst_n && reg_fall_edges >= 3) || (reg_rst_n && reg_reset_seen && reg_rise_edges <= 5)) begin
+    if ((!reg_rst_n && reg_fall_edges > REG_ASSERT_EDGE)
+        || (reg_rst_n && reg_reset_seen && reg_rise_edges <= REG_RELEASE_EDGE + 1)) begin
       if (reg_ack !== 1'b0)
         fail("reg_ack not low in register reset");
     end
 
-    register_settled <= reg_rst_n && reg_reset_seen && reg_rise_edges >= 6;
+    register_settled <= reg_rst_n && reg_reset_seen && reg_rise_edges > REG_RELEASE_EDGE + 1;
   end
 
   // Outputs move only at their own clock edges, also when a reset input
@@ -340,53 +433,190 @@ module psa_tb;
   end
 
   // ==========================================================================
-  // Queue room and barred results
+  // Event-queue room
   // ==========================================================================
 
-  // Twelve whole events leave room for a thirteenth, so event_ready must be
-  // high whenever fewer than QUEUE_EVENTS complete events have come in since
-  // the core reset, whatever the front end has released.
-  localparam int QUEUE_EVENTS = QUEUE_WORDS / EVENT_BEATS;
+  // Between events the queue holds whole events only, since a malformed
+  // event's words are released at once. event_ready must then be high while
+  // fewer than QUEUE_EVENTS events are held and low while QUEUE_EVENTS are.
+  // The ports do not show when an event's last search leaves, so the bench
+  // bounds the searches gone from both sides and judges every edge at which
+  // the bounds agree.
+  //
+  // Searches leave one at a time, in event order and segment order. A result
+  // proves that its search and all before it have left. A TOP_CREDITS read
+  // of c credits proves all but the last of the first SEARCH_CREDITS - c, and
+  // an FE_LEVEL read between events gives the events held. At most
+  // SEARCH_CREDITS searches start before a credit returns, and every credit
+  // needs a basis request taken since the reset. An event without a hit
+  // segment has no release time in the specification, so it counts as held
+  // for the upper bound and as released for the lower one.
+  localparam int QUEUE_EVENTS   = QUEUE_WORDS / EVENT_BEATS;
+  localparam int SEARCH_CREDITS = ENGINES * QUEUE_ENTRIES;
+  localparam int HIT_LIMIT      = 1024;
 
-  int         event_beat;
-  int         events_taken;
-  bit         room_certain;
-  int         ready_edges;
-  bit         results_barred;
-  logic [2:0] outputs_at_fall;
+  bit          room_in_event;
+  bit          room_discard;
+  int          room_beat;
+  logic [15:0] room_tag;
+  int          room_events;
+  int          room_blank;
+  int          room_hits;
+  logic [15:0] hit_tag  [0:HIT_LIMIT-1];
+  int          hit_last [0:HIT_LIMIT-1];
+  int          room_searches;
+  int          gone_least;
+  int          released_least;
+  int          released_most;
+  int          held_most;
+  int          held_least;
+  int          room_high_checks;
+  int          room_low_checks;
+  int          ready_edges;
+  bit          results_barred;
+  logic [2:0]  outputs_at_fall;
+
+  task automatic room_clear();
+    room_in_event  = 1'b0;
+    room_discard   = 1'b0;
+    room_beat      = 0;
+    room_tag       = '0;
+    room_events    = 0;
+    room_blank     = 0;
+    room_hits      = 0;
+    room_searches  = 0;
+    gone_least     = 0;
+    released_least = 0;
+    released_most  = 0;
+    requests_taken = 0;
+    held_most      = 0;
+    held_least     = 0;
+  endtask
 
   initial begin
-    event_beat     = 0;
-    events_taken   = 0;
-    room_certain   = 1'b0;
-    ready_edges    = 0;
-    results_barred = 1'b0;
+    room_clear();
+    room_high_checks = 0;
+    room_low_checks  = 0;
+    ready_edges      = 0;
+    results_barred   = 1'b0;
   end
 
-  always @(posedge clk) begin
-    if (room_certain && event_ready !== 1'b1)
-      fail($sformatf("event_ready low with %0d complete events taken since the core reset", events_taken));
+  task automatic room_bounds();
+    while (released_least < room_hits && hit_last[released_least] <= gone_least)
+      released_least++;
+    while (released_most < room_hits && hit_last[released_most] <= SEARCH_CREDITS + requests_taken)
+      released_most++;
+    held_most  = room_events - released_least;
+    held_least = room_events - room_blank - released_most;
+  endtask
 
-    if (!rst_n) begin
-      event_beat   = 0;
-      events_taken = 0;
-    end else if (event_valid && event_ready) begin
-      if (event_last) begin
-        if (event_beat == EVENT_BEATS - 1)
-          events_taken++;
-        event_beat = 0;
-      end else begin
-        event_beat++;
+  task automatic room_complete(logic [15:0] tag);
+    int searches;
+
+    searches = u_results.search_count(tag);
+    room_events++;
+    if (searches == 0) begin
+      room_blank++;
+    end else if (room_hits < HIT_LIMIT) begin
+      room_searches       += searches;
+      hit_tag[room_hits]   = tag;
+      hit_last[room_hits]  = room_searches;
+      room_hits++;
+    end else begin
+      fail("the room model holds too many events");
+    end
+  endtask
+
+  task automatic room_beat_taken();
+    if (!room_in_event) begin
+      room_tag     = event_data[15:0];
+      room_beat    = 0;
+      room_discard = 1'b0;
+    end
+    room_in_event = !event_last;
+    if (event_last) begin
+      if (!room_discard && room_beat == EVENT_BEATS - 1)
+        room_complete(room_tag);
+    end else if (room_beat == EVENT_BEATS - 1) begin
+      room_discard = 1'b1;
+    end else if (!room_discard) begin
+      room_beat++;
+    end
+  endtask
+
+  task automatic room_result(logic [127:0] data);
+    logic [15:0] tag;
+    int          first;
+    int          gone;
+
+    tag = data[RES_TAG_LSB +: 16];
+    for (int h = released_least; h < room_hits; h++) begin
+      if (hit_tag[h] == tag) begin
+        first = h == 0 ? 0 : hit_last[h - 1];
+        gone  = first + u_results.segment_rank(tag, data[RES_SEGMENT_LSB +: 6]) + 1;
+        if (gone > gone_least)
+          gone_least = gone;
+        return;
       end
     end
-    room_certain = core_settled && events_taken < QUEUE_EVENTS;
+  endtask
+
+  task automatic room_credits(logic [31:0] credits);
+    int sum;
+
+    sum = 0;
+    for (int e = 0; e < ENGINES; e++)
+      sum += int'(credits[4 * e +: 4]);
+    if (SEARCH_CREDITS - sum - 1 > gone_least)
+      gone_least = SEARCH_CREDITS - sum - 1;
+    room_bounds();
+  endtask
+
+  // Applies only with every event of the reset searching, when the released
+  // events are the first ones.
+  task automatic room_level(logic [31:0] level);
+    int held;
+
+    held = int'(level) / EVENT_BEATS;
+    if (room_blank == 0 && int'(level) % EVENT_BEATS == 0 && held < room_events)
+      if (hit_last[room_events - held - 1] > gone_least)
+        gone_least = hit_last[room_events - held - 1];
+    room_bounds();
+  endtask
+
+  // Called at every clk edge after the reset windows have been worked out.
+  task automatic check_room();
+    room_bounds();
+    if (!rst_n && core_fall_edges == 1)
+      falls_in_event += int'(room_in_event && core_live);
+    if (core_live) begin
+      if (room_in_event || held_most < QUEUE_EVENTS) begin
+        room_high_checks++;
+        if (event_ready !== 1'b1)
+          fail($sformatf("event_ready low with %0s and at most %0d events held",
+                         room_in_event ? "an event in progress" : "no event in progress", held_most));
+      end else if (held_least >= QUEUE_EVENTS) begin
+        room_low_checks++;
+        if (event_ready !== 1'b0)
+          fail($sformatf("event_ready high between events with at least %0d events held", held_least));
+      end
+
+      if (event_valid === 1'b1 && event_ready === 1'b1)
+        room_beat_taken();
+      if (result_valid === 1'b1 && result_ready === 1'b1)
+        room_result(result_data);
+      if (basis_req_valid === 1'b1 && basis_req_ready === 1'b1)
+        requests_taken++;
+    end else begin
+      room_clear();
+    end
 
     if (event_ready === 1'b1)
       ready_edges++;
 
     if (results_barred && result_valid !== 1'b0)
       fail("result_valid high after the test-mode reset with no event sent");
-  end
+  endtask
 
   // ==========================================================================
   // Resets
@@ -410,7 +640,7 @@ module psa_tb;
     rst_n = 1'b1;
     u_results.restart();
     u_basis.clear_counts();
-    u_link.pause = 1'b0;
+    u_link.start_after(CORE_RELEASE_EDGE);
   endtask
 
   // Called at a clk edge. test_mode rises with the reset, so that no edge in
@@ -445,7 +675,7 @@ module psa_tb;
         rst_n = 1'b1;
         u_results.restart();
         u_basis.clear_counts();
-        u_link.pause = 1'b0;
+        u_link.start_after(CORE_RELEASE_EDGE);
       end
       begin
         #(reg_cycles * REG_PERIOD);
@@ -473,7 +703,7 @@ module psa_tb;
     #(CORE_RESET_MIN * clk_period * 2.0);
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
-    u_link.pause = 1'b0;
+    u_link.start_after(CORE_RELEASE_EDGE);
     u_basis.clear_counts();
     judging = 1'b1;
   endtask
@@ -495,12 +725,28 @@ module psa_tb;
       fail($sformatf("write of %04h not completed", addr));
   endtask
 
+  // A read that the core performed within one live stretch also informs the
+  // room model.
   task automatic read_register(logic [15:0] addr, output logic [31:0] data);
     bit done;
+    bit live_before;
+    int resets_before;
+    int events_before;
+    bit between_events;
 
+    live_before    = core_live;
+    resets_before  = core_resets;
+    events_before  = room_events;
+    between_events = !room_in_event;
     u_registers.access(1'b0, addr, 32'h0, data, done);
-    if (!done)
+    if (!done) begin
       fail($sformatf("read of %04h not completed", addr));
+    end else if (live_before && core_live && core_resets == resets_before) begin
+      if (addr == {PART_TOP, TOP_CREDITS})
+        room_credits(data);
+      if (addr == {PART_FRONTEND, FE_LEVEL} && between_events && !room_in_event && room_events == events_before)
+        room_level(data);
+    end
   endtask
 
   task automatic expect_register(logic [15:0] addr, logic [31:0] value, string name);
@@ -615,12 +861,14 @@ module psa_tb;
       fail($sformatf("ENG_FILL_ERRORS add up to %0d, expected %0d", total, fill_errors));
   endtask
 
-  task automatic check_dropped(int engine, int low, int high);
+  // Every beat sent from the first cycle after the core's release that no
+  // request stands for
+  task automatic check_dropped(int engine);
     logic [31:0] data;
 
     read_register(engine_address(engine, ENG_DROPPED), data);
-    if (int'(data) < low || int'(data) > high)
-      fail($sformatf("ENG_DROPPED of engine %0d is %0d, expected %0d to %0d", engine, data, low, high));
+    if (data !== 32'(u_basis.drop_count[engine]))
+      fail($sformatf("ENG_DROPPED of engine %0d is %0d, expected %0d", engine, data, u_basis.drop_count[engine]));
   endtask
 
   // ==========================================================================
@@ -648,7 +896,7 @@ module psa_tb;
     check_counters(events_queued, 0, 1'b1);
     check_engine_errors(0);
     for (int e = 0; e < 4; e++)
-      check_dropped(e, 0, 0);
+      check_dropped(e);
   endtask
 
   // --------------------------------------------------------------------------
@@ -803,6 +1051,110 @@ module psa_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Queue room with the releases settled
+  // --------------------------------------------------------------------------
+
+  localparam int ROOM_READS = 40;
+  localparam int HELD_OFF   = 1000;
+
+  // After a core reset with the basis requests held off, the front end can
+  // start SEARCH_CREDITS searches and no more, so the releases stop there.
+  // The link sends the events up to one search past the credits and waits
+  // until TOP_CREDITS reads 0 and FE_LEVEL shows the events that are left,
+  // which settles both bounds of the room model. It then sends copies until
+  // the queue holds it off, and event_ready is judged at every edge against
+  // the exact count. The requests are then let through and every result and
+  // counter is checked.
+  task automatic settled_room();
+    logic [15:0] tag;
+    logic [31:0] credits;
+    logic [31:0] level;
+    int          searches;
+    int          first_events;
+    int          first_held;
+    int          events;
+    int          hold_position;
+    int          low_before;
+    int          stuck;
+
+    u_link.pause        = 1'b1;
+    u_link.idle_percent = 0;
+    u_results.retire();
+    u_link.clear_stream();
+
+    searches   = 0;
+    events     = 0;
+    first_held = 0;
+    while (searches <= SEARCH_CREDITS) begin
+      tag = 16'h7000 + 16'(copies_sent);
+      copies_sent++;
+      u_link.append_copy(events % 2, tag, 1'b1, 0);
+      u_results.expect_copy(u_link.event_tag(events % 2), tag);
+      searches += u_results.search_count(tag);
+      if (searches > SEARCH_CREDITS)
+        first_held++;
+      events++;
+    end
+    first_events  = events;
+    hold_position = u_link.stream_length;
+    for (int k = 0; k < QUEUE_EVENTS + 2; k++) begin
+      tag = 16'h7000 + 16'(copies_sent);
+      copies_sent++;
+      u_link.append_copy(k % 2, tag, 1'b1, 0);
+      u_results.expect_copy(u_link.event_tag(k % 2), tag);
+      events++;
+    end
+    u_link.hold_at = hold_position;
+    u_basis.hold   = 1'b1;
+
+    @(posedge clk);
+    core_reset(CORE_RESET_MIN);
+    wait (u_link.position == hold_position && !u_link.holding);
+
+    credits = '1;
+    for (int r = 0; r < ROOM_READS && credits != 0; r++)
+      read_register({PART_TOP, TOP_CREDITS}, credits);
+    level = '1;
+    for (int r = 0; r < ROOM_READS && level != 32'(first_held * EVENT_BEATS); r++)
+      read_register({PART_FRONTEND, FE_LEVEL}, level);
+    $display("settled room: %0d events sent, TOP_CREDITS %08h, FE_LEVEL %0d, held %0d to %0d",
+             first_events, credits, level, held_least, held_most);
+    if (credits != 0 || level != 32'(first_held * EVENT_BEATS))
+      fail($sformatf("the front end did not settle with %0d searches out and %0d events held",
+                     SEARCH_CREDITS, first_held));
+    if (held_least != first_held || held_most != first_held)
+      fail($sformatf("the room model holds %0d to %0d events, expected exactly %0d", held_least, held_most,
+                     first_held));
+
+    // Copies until the queue holds the link off
+    low_before     = room_low_checks;
+    u_link.hold_at = -1;
+    stuck          = 0;
+    while (stuck < HELD_OFF && !u_link.finished()) begin
+      @(posedge clk);
+      stuck = event_valid === 1'b1 && event_ready === 1'b0 ? stuck + 1 : 0;
+    end
+    read_register({PART_FRONTEND, FE_LEVEL}, level);
+    $display("settled room: link held off after %0d of %0d events, FE_LEVEL %0d, %0d edges judged full",
+             room_events, events, level, room_low_checks - low_before);
+    if (stuck < HELD_OFF)
+      fail("the event queue never held the link off with the requests held");
+    if (level != 32'(QUEUE_EVENTS * EVENT_BEATS))
+      fail($sformatf("FE_LEVEL reads %0d with the link held off, expected %0d", level, QUEUE_EVENTS * EVENT_BEATS));
+    if (held_least != QUEUE_EVENTS || held_most != QUEUE_EVENTS)
+      fail($sformatf("the room model holds %0d to %0d events with the link held off", held_least, held_most));
+    if (room_low_checks == low_before)
+      fail("no edge was judged with the queue full");
+
+    u_basis.hold = 1'b0;
+    wait_results(search_budget(u_results.pending_count()));
+    check_counters(events, 0, 1'b1);
+    check_engine_errors(0);
+    for (int e = 0; e < 4; e++)
+      check_dropped(e);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Malformed events
   // --------------------------------------------------------------------------
 
@@ -839,6 +1191,8 @@ module psa_tb;
     fill_queue();
     wait_results(search_budget(u_results.pending_count()));
     check_counters(events_queued, 2, 1'b1);
+
+    settled_room();
   endtask
 
   // --------------------------------------------------------------------------
@@ -868,7 +1222,7 @@ module psa_tb;
         expect_register(engine_address(e, 8'(ENG_WEIGHT0 + k)), WEIGHT_RESET, "ENG_WEIGHT");
       expect_register(engine_address(e, ENG_DONE),        32'h0, "ENG_DONE");
       expect_register(engine_address(e, ENG_FILL_ERRORS), 32'h0, "ENG_FILL_ERRORS");
-      expect_register(engine_address(e, ENG_DROPPED),     32'h0, "ENG_DROPPED");
+      expect_register(engine_address(e, ENG_DROPPED),     32'(u_basis.drop_count[e]), "ENG_DROPPED");
       expect_register(engine_address(e, ENG_STATUS),      32'h0, "ENG_STATUS");
     end
 
@@ -950,11 +1304,22 @@ module psa_tb;
 
     core_reset(CORE_RESET_MIN);
     expect_register({PART_TOP, TOP_ID}, LOCATOR_ID, "TOP_ID after the core reset");
+
+    // The fill cut by the reset goes on, and every beat of it from the
+    // first cycle after the release is dropped and counted.
+    while (u_basis.stale_in_flight())
+      @(posedge clk);
+    for (int e = 0; e < 4; e++) begin
+      $display("engine %0d: %0d stale beats and %0d lone beats after the reset in traffic", e,
+               u_basis.stale_beats[e], u_basis.lone_beats[e]);
+      check_dropped(e);
+    end
   endtask
 
   task automatic test_core_reset();
-    int events;
-    int mixed;
+    int          events;
+    int          mixed;
+    logic [31:0] scratch;
 
     if (!$value$plusargs("events=%d", events))
       events = 10;
@@ -978,10 +1343,15 @@ module psa_tb;
     u_basis.arm_trigger(1'b1);
     reset_in_traffic(1'b1, events);
 
-    // A third reset at a random cycle of the searches
+    // A third reset at a random cycle of the searches, across a write
     core_cycles(FILL_QUIET_CYCLES + 500 + $urandom % 3000);
+    scratch = $urandom;
     @(posedge clk);
-    core_reset(CORE_RESET_MIN);
+    fork
+      core_reset(CORE_RESET_MIN);
+      write_across_reset({PART_TOP, TOP_SCRATCH}, scratch);
+    join
+    expect_register({PART_TOP, TOP_SCRATCH}, scratch, "TOP_SCRATCH written across the core reset");
     expect_register({PART_TOP, TOP_ID}, LOCATOR_ID, "TOP_ID after the core reset");
 
     // Requests held for long enough that every engine waits on its fills
@@ -1002,6 +1372,44 @@ module psa_tb;
 
     test_mode_reset();
     drain_after_reset(events);
+
+    $display("core resets of exactly %0d cycles: %0d; first beats taken at edge %0d after the rise: %0d",
+             CORE_RESET_MIN, minimum_resets, CORE_RELEASE_EDGE + 2, first_beats_taken);
+    $display("at the falls of rst_n: %0d inside an event, %0d with a result waiting, %0d with a request waiting",
+             falls_in_event, falls_with_result, falls_with_request);
+    if (minimum_resets == 0)
+      fail($sformatf("no functional core reset lasted exactly %0d cycles", CORE_RESET_MIN));
+    if (first_beats_taken == 0)
+      fail("no reset met an event beat held from the first cycle after it");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register access across a core reset
+  // --------------------------------------------------------------------------
+
+  // Started with a core reset. reg_req rises once the internal reset has
+  // asserted and is still high when the core leaves reset, so the core must
+  // perform the write then, as a new access, and acknowledge it only after
+  // its release. The caller reads the register back.
+  task automatic write_across_reset(logic [15:0] addr, logic [31:0] value);
+    bit request_in_reset;
+    bit ack_after_release;
+
+    wait (rst_n === 1'b0);
+    repeat (CORE_ASSERT_EDGE + 1) @(posedge clk);
+    fork
+      write_register(addr, value);
+      begin
+        @(posedge reg_req);
+        request_in_reset = !rst_n;
+        @(posedge reg_ack);
+        ack_after_release = rst_n && core_rise_edges > CORE_RELEASE_EDGE;
+      end
+    join
+    if (!request_in_reset)
+      fail($sformatf("the write of %04h did not start inside the core reset", addr));
+    if (!ack_after_release)
+      fail($sformatf("the write of %04h was acknowledged before the core left reset", addr));
   endtask
 
   task automatic drain_after_reset(int events);
@@ -1009,15 +1417,17 @@ module psa_tb;
     check_counters(events, 0, 1'b1);
     check_engine_errors(0);
     for (int e = 0; e < 4; e++) begin
-      $display("engine %0d: %0d stale beats after the reset, %0d at its edge", e,
-               u_basis.stale_sure[e], u_basis.stale_edge[e]);
-      check_dropped(e, u_basis.stale_sure[e], u_basis.stale_sure[e] + u_basis.stale_edge[e]);
+      $display("engine %0d: %0d stale beats and %0d lone beats after the reset", e,
+               u_basis.stale_beats[e], u_basis.lone_beats[e]);
+      check_dropped(e);
     end
   endtask
 
   // --------------------------------------------------------------------------
   // Core reset in test mode
   // --------------------------------------------------------------------------
+
+  localparam logic [31:0] WEIGHT_ACROSS = 32'h2468_ACE1;
 
   // The events go round once more without a reset, and rst_n falls with
   // test_mode high while searches are in flight and a result waits. Every
@@ -1058,9 +1468,18 @@ module psa_tb;
       expect_register(engine_address(e, ENG_STATUS),      32'h0, "ENG_STATUS after the test-mode reset");
     end
 
+    // A broadcast weight write across the functional reset reaches every
+    // engine, which leaves reset with the top. The weight is restored while
+    // the engines still wait out their quiet time.
     @(posedge clk);
     results_barred = 1'b0;
-    core_reset(CORE_RESET_MIN);
+    fork
+      core_reset(CORE_RESET_MIN);
+      write_across_reset({PART_BROADCAST, 8'(ENG_WEIGHT0 + 5)}, WEIGHT_ACROSS);
+    join
+    for (int e = 0; e < 4; e++)
+      expect_register(engine_address(e, 8'(ENG_WEIGHT0 + 5)), WEIGHT_ACROSS, "ENG_WEIGHT5 written across the core reset");
+    write_register({PART_BROADCAST, 8'(ENG_WEIGHT0 + 5)}, WEIGHT_RESET);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1126,7 +1545,7 @@ module psa_tb;
     check_counters(events_queued, 0, 1'b0);
     check_engine_errors(u_basis.fault_count);
     for (int e = 0; e < 4; e++)
-      check_dropped(e, u_basis.stray_beats[e], u_basis.stray_beats[e]);
+      check_dropped(e);
   endtask
 
   // --------------------------------------------------------------------------

@@ -62,6 +62,9 @@ module psa_tb_basis
   int stray_engine;
   int stray_beats  [0:3];
 
+  // Requests held off for as long as the sequencer wants
+  bit hold;
+
   // A long stall of basis_req_ready, after which every request that the top
   // holds is waiting, so the burst that follows must give fine requests
   // ahead of coarse ones
@@ -77,11 +80,13 @@ module psa_tb_basis
   bit trigger_fired;
   bit trigger_behind;
 
-  // Beats of fills accepted before the last core reset and sent after it.
-  // Those at the two edges around the release may or may not count as
-  // dropped, so they are kept apart.
-  int stale_sure [0:3];
-  int stale_edge [0:3];
+  // Beats that the engines must drop and count since the last core reset:
+  // stale beats of fills accepted before it, lone beats at its release and
+  // fills for no request. A beat sampled at the release edge itself falls in
+  // the reset and is not counted.
+  int stale_beats[0:3];
+  int lone_beats [0:3];
+  int drop_count [0:3];
 
   // --------------------------------------------------------------------------
   // Queues and channels
@@ -152,6 +157,7 @@ module psa_tb_basis
     burst_coarse_count = 0;
     request_waiting    = 1'b0;
     request_before     = '0;
+    hold               = 1'b0;
     for (int i = 0; i < PLAN_LIMIT; i++) begin
       coarse_plan[i] = FAULT_NONE;
       fine_plan[i]   = FAULT_NONE;
@@ -166,8 +172,9 @@ module psa_tb_basis
       fill_length[e]   = 0;
       fill_position[e] = 0;
       stray_beats[e]   = 0;
-      stale_sure[e]    = 0;
-      stale_edge[e]    = 0;
+      stale_beats[e]   = 0;
+      lone_beats[e]    = 0;
+      drop_count[e]    = 0;
       channel_valid[e] = 1'b0;
       channel_data[e]  = '0;
       channel_last[e]  = 1'b0;
@@ -290,6 +297,17 @@ module psa_tb_basis
     accepted_fine   = 0;
   endtask
 
+  function automatic bit stale_in_flight();
+    for (int e = 0; e < 4; e++) begin
+      if (active[e] && fill_epoch[e] != epoch)
+        return 1'b1;
+      for (int k = queue_head[e]; k < queue_tail[e]; k++)
+        if (queue_epoch[e][k % QUEUE_DEPTH] != epoch)
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit coarse_queued(int engine);
     int slot;
 
@@ -334,7 +352,7 @@ module psa_tb_basis
     fault  = FAULT_NONE;
     accepted++;
 
-    if (core_settled && rise_edges < 5 + FILL_QUIET_CYCLES) begin
+    if (core_settled && rise_edges <= CORE_RELEASE_EDGE + FILL_QUIET_CYCLES) begin
       $display("ERROR basis: request %08h only %0d cycles after the core reset", request, rise_edges);
       errors++;
     end
@@ -412,8 +430,9 @@ module psa_tb_basis
     if (!rst_n) begin
       rise_edges = 0;
       for (int e = 0; e < 4; e++) begin
-        stale_sure[e] = 0;
-        stale_edge[e] = 0;
+        stale_beats[e] = 0;
+        lone_beats[e]  = 0;
+        drop_count[e]  = 0;
       end
       for (int e = 0; e < 4; e++)
         for (int b = 0; b < 2; b++)
@@ -439,7 +458,7 @@ module psa_tb_basis
     // ready and the fill beats are random, and a request taken then is lost.
     if (scramble)
       basis_req_ready <= $urandom % 2;
-    else if (stall)
+    else if (stall || hold)
       basis_req_ready <= 1'b0;
     else if (burst_left > 0)
       basis_req_ready <= 1'b1;
@@ -463,7 +482,16 @@ module psa_tb_basis
   // Fill channels
   // --------------------------------------------------------------------------
 
+  // Every channel carries a beat at the edges just before and just after the
+  // core's release: a beat of a fill in flight where there is one, else a
+  // lone beat for no request.
   task automatic drive_channels();
+    bit release_edge;
+    bit counted;
+
+    release_edge = rst_n && (rise_edges == CORE_RELEASE_EDGE - 1 || rise_edges == CORE_RELEASE_EDGE);
+    counted      = rst_n && rise_edges >= CORE_RELEASE_EDGE;
+
     for (int e = 0; e < 4; e++) begin
       int slot;
       bit send;
@@ -482,19 +510,31 @@ module psa_tb_basis
       end
 
       send = active[e];
-      if (send && cycle + (fill_length[e] - fill_position[e]) < fill_accept[e] + FILL_DEADLINE - FILL_MARGIN)
+      if (send && !release_edge && cycle + (fill_length[e] - fill_position[e]) < fill_accept[e] + FILL_DEADLINE - FILL_MARGIN)
         send = ($urandom % 100) >= idle_percent;
 
-      if (send) begin
+      if (!active[e] && release_edge) begin
+        logic [FILL_WIDTH-1:0] data;
+
+        data = {16{$urandom}};
+        for (int w = 0; w < 4; w++)
+          data[128 * w + 124 +: 4] = '0;
+        channel_valid[e] <= 1'b1;
+        channel_data[e]  <= data;
+        channel_last[e]  <= $urandom % 2;
+        if (counted) begin
+          lone_beats[e]++;
+          drop_count[e]++;
+        end
+      end else if (send) begin
         channel_valid[e] <= 1'b1;
         channel_data[e]  <= beat_data(fill_request[e], fill_position[e]);
         channel_last[e]  <= fill_position[e] == fill_length[e] - 1;
 
-        if (fill_epoch[e] != epoch && fill_epoch[e] != -1 && rst_n) begin
-          if (rise_edges >= 6)
-            stale_sure[e]++;
-          else if (rise_edges >= 4)
-            stale_edge[e]++;
+        if (fill_epoch[e] != epoch && counted) begin
+          drop_count[e]++;
+          if (fill_epoch[e] != -1)
+            stale_beats[e]++;
         end
         if (fill_epoch[e] == -1)
           stray_beats[e]++;

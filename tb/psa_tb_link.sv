@@ -43,6 +43,11 @@ module psa_tb_link
   bit in_event;
   int idle_run;
 
+  // Start after a core reset, and a stream position to wait at (-1 for none)
+  int start_countdown;
+  bit eager;
+  int hold_at;
+
   initial begin
     event_valid      = 1'b0;
     event_data       = '0;
@@ -58,6 +63,9 @@ module psa_tb_link
     holding          = 1'b0;
     in_event         = 1'b0;
     idle_run         = 0;
+    start_countdown  = 0;
+    eager            = 1'b0;
+    hold_at          = -1;
   end
 
   task automatic load(string path);
@@ -163,8 +171,15 @@ module psa_tb_link
     holding  = 1'b0;
     in_event = 1'b0;
     idle_run = 0;
+    start_countdown = 0;
     event_valid = 1'b0;
     event_last  = 1'b0;
+  endtask
+
+  // Called as the reset input rises. The first beat is offered at the given
+  // edge after it, with no idle cycle, and held from the next cycle on.
+  task automatic start_after(int edges);
+    start_countdown = edges;
   endtask
 
   // Once every beat has gone, the stream starts again from its first entry.
@@ -187,6 +202,14 @@ module psa_tb_link
   // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
+    if (start_countdown > 0) begin
+      start_countdown--;
+      if (start_countdown == 0) begin
+        pause = 1'b0;
+        eager = 1'b1;
+      end
+    end
+
     if (scramble) begin
       event_valid <= $urandom % 2;
       event_data  <= {4{$urandom}};
@@ -203,7 +226,16 @@ module psa_tb_link
     end
 
     if (!holding) begin
-      if (position < stream_length && !pause && idle_run < stream_gap[position]) begin
+      if (position == hold_at) begin
+        event_valid <= 1'b0;
+        event_last  <= 1'b0;
+      end else if (position < stream_length && !pause && eager) begin
+        holding  = 1'b1;
+        idle_run = 0;
+        event_valid <= 1'b1;
+        event_data  <= stream[position][127:0];
+        event_last  <= stream[position][128];
+      end else if (position < stream_length && !pause && idle_run < stream_gap[position]) begin
         idle_run++;
         event_valid <= 1'b0;
         event_last  <= 1'b0;
@@ -218,6 +250,7 @@ module psa_tb_link
         event_last  <= 1'b0;
       end
     end
+    eager = 1'b0;
   end
 
 endmodule

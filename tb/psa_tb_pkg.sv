@@ -18,6 +18,13 @@ package psa_tb_pkg;
   localparam int LONG_FINE       = FINE_BEATS + 4;
   localparam int STRAY_BEATS     = 40;
 
+  // Core reset at the top's ports, in rising edges of clk after rst_n
+  // falls or rises, and the register reset in edges of reg_clk
+  localparam int CORE_ASSERT_EDGE  = 3;
+  localparam int CORE_RELEASE_EDGE = 9;
+  localparam int REG_ASSERT_EDGE   = 2;
+  localparam int REG_RELEASE_EDGE  = 5;
+
   typedef enum int {
     FAULT_NONE  = 0,
     FAULT_SHORT = 1,

@@ -44,6 +44,7 @@ module psa_tb_results
 
   bit           was_waiting;
   logic [127:0] waiting_data;
+  bit           eager;
 
   initial begin
     result_ready           = 1'b0;
@@ -57,6 +58,7 @@ module psa_tb_results
     cycle                  = 0;
     was_waiting            = 1'b0;
     waiting_data           = '0;
+    eager                  = 1'b0;
     for (int e = 0; e < 4; e++)
       engine_count[e] = 0;
     for (int i = 0; i < RESULT_LIMIT; i++)
@@ -110,6 +112,32 @@ module psa_tb_results
     return -1;
   endfunction
 
+  // Searches of an event: one result for each hit segment.
+  function automatic int search_count(logic [15:0] tag);
+    int count;
+
+    count = 0;
+    for (int i = 0; i < expected_count; i++)
+      if (expected_result(i)[RES_TAG_LSB +: 16] == tag)
+        count++;
+    return count;
+  endfunction
+
+  // Place of a search among those of its event, which leave in increasing
+  // segment number.
+  function automatic int segment_rank(logic [15:0] tag, logic [5:0] segment);
+    logic [127:0] entry;
+    int           rank;
+
+    rank = 0;
+    for (int i = 0; i < expected_count; i++) begin
+      entry = expected_result(i);
+      if (entry[RES_TAG_LSB +: 16] == tag && entry[RES_SEGMENT_LSB +: 6] < segment)
+        rank++;
+    end
+    return rank;
+  endfunction
+
   function automatic int pending_count();
     int count;
 
@@ -143,8 +171,15 @@ module psa_tb_results
     arm_tag(tag);
   endtask
 
-  // After a core reset every result is expected once more.
+  // The events sent so far are not sent again.
+  task automatic retire();
+    armed_count = 0;
+  endtask
+
+  // After a core reset every result is expected once more, and result_ready
+  // is high from the first cycle until the first result is taken.
   task automatic restart();
+    eager = 1'b1;
     for (int i = 0; i < RESULT_LIMIT; i++)
       received[i] = 1'b0;
     accepted_since_restart = 0;
@@ -238,6 +273,7 @@ module psa_tb_results
     cycle++;
 
     if (result_valid && result_ready && started) begin
+      eager = 1'b0;
       if (accepted < RESULT_LIMIT)
         accept_cycle[accepted] = cycle;
       accepted++;
@@ -252,7 +288,7 @@ module psa_tb_results
     waiting_data = result_data;
 
     // Nothing is taken before the first reset has acted.
-    result_ready <= started && ($urandom % 100) < ready_percent;
+    result_ready <= started && (eager || ($urandom % 100) < ready_percent);
   end
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// psa_fourstate_tb.sv : unknown outputs after a minimum reset
+// psa_fourstate_tb.sv : unknown outputs in and after a minimum reset
 // ============================================================================
 
 module psa_fourstate_tb;
@@ -15,6 +15,14 @@ module psa_fourstate_tb;
   localparam int  CORE_RESET_MIN = 128;
   localparam int  REG_RESET_MIN  = 8;
   localparam int  WATCH_CYCLES   = FILL_QUIET_CYCLES + 1000;
+
+  // Edges from an unknown start after which the outputs must be defined and
+  // low in reset, and the edges after each reset input rises at which the
+  // internal reset is removed
+  localparam int  CORE_DEFINED_EDGE = 4;
+  localparam int  REG_DEFINED_EDGE  = 3;
+  localparam int  CORE_RELEASE_EDGE = 9;
+  localparam int  REG_RELEASE_EDGE  = 5;
 
   // ==========================================================================
   // Design, idle inputs
@@ -117,6 +125,68 @@ module psa_fourstate_tb;
     @(negedge reg_clk);
     reg_rst_n         = 1'b1;
     register_released = 1'b1;
+  end
+
+  // ==========================================================================
+  // Outputs in reset from an unknown start
+  // ==========================================================================
+
+  // Each value is sampled at the falling edge after the rising edge that
+  // produced it, from the given edge until the internal reset is removed.
+  int clk_edges;
+  int clk_rise_edges;
+  int reg_edges;
+  int reg_rise_edges;
+  int core_reset_samples;
+  int core_reset_faults;
+  int reg_reset_samples;
+  int reg_reset_faults;
+
+  initial begin
+    clk_edges          = 0;
+    clk_rise_edges     = 0;
+    reg_edges          = 0;
+    reg_rise_edges     = 0;
+    core_reset_samples = 0;
+    core_reset_faults  = 0;
+    reg_reset_samples  = 0;
+    reg_reset_faults   = 0;
+  end
+
+  always @(posedge clk) begin
+    clk_edges++;
+    if (core_released)
+      clk_rise_edges++;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edges++;
+    if (register_released)
+      reg_rise_edges++;
+  end
+
+  always @(negedge clk) begin
+    if (clk_edges >= CORE_DEFINED_EDGE && clk_rise_edges <= CORE_RELEASE_EDGE) begin
+      core_reset_samples++;
+      if (event_ready !== 1'b0 || basis_req_valid !== 1'b0 || result_valid !== 1'b0) begin
+        if (core_reset_faults == 0)
+          $display("ERROR %0t: after clk edge %0d in reset, event_ready %b, basis_req_valid %b, result_valid %b",
+                   $realtime, clk_edges, event_ready, basis_req_valid, result_valid);
+        core_reset_faults++;
+      end
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (reg_edges >= REG_DEFINED_EDGE && reg_rise_edges <= REG_RELEASE_EDGE) begin
+      reg_reset_samples++;
+      if (reg_ack !== 1'b0 || $isunknown(reg_rdata)) begin
+        if (reg_reset_faults == 0)
+          $display("ERROR %0t: after reg_clk edge %0d in reset, reg_ack %b, reg_rdata %h",
+                   $realtime, reg_edges, reg_ack, reg_rdata);
+        reg_reset_faults++;
+      end
+    end
   end
 
   // ==========================================================================
@@ -269,8 +339,19 @@ module psa_fourstate_tb;
     end
     $display("watched %0d clk cycles from the release of both resets", cycles);
 
+    $display("core outputs low in reset from clk edge %0d to edge %0d after the release: %0d samples, %0d faults",
+             CORE_DEFINED_EDGE, CORE_RELEASE_EDGE, core_reset_samples, core_reset_faults);
+    $display("reg_ack low and reg_rdata defined from reg_clk edge %0d to edge %0d after the release: %0d samples, %0d faults",
+             REG_DEFINED_EDGE, REG_RELEASE_EDGE, reg_reset_samples, reg_reset_faults);
+
     if (!start_unknown)
       $error("FOURSTATE FAIL: the design did not start unknown");
+    else if (core_reset_samples != CORE_RESET_MIN - CORE_DEFINED_EDGE + 1 + CORE_RELEASE_EDGE
+             || reg_reset_samples != REG_RESET_MIN - REG_DEFINED_EDGE + 1 + REG_RELEASE_EDGE)
+      $error("FOURSTATE FAIL: the reset windows were not sampled in full");
+    else if (core_reset_faults != 0 || reg_reset_faults != 0)
+      $error("FOURSTATE FAIL: %0d core and %0d register samples in reset unknown or high",
+             core_reset_faults, reg_reset_faults);
     else if (cycles <= 0 || failed != 0)
       $error("FOURSTATE FAIL: %0d signals unknown or never sampled", failed);
     else
