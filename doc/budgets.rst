@@ -74,12 +74,12 @@ block reads worse flat than alone.
    ``result_valid``                        output     250 ps  385 ps   as above, with the queue's write enable
                                                                        and its buffers (90) for the one gate
    ``fill_*``                              input      355 ps  350 ps   top budget 285, port buffer 40, balance 30
-   ``scan_*``, ``test_mode`` inputs (func) input      400 ps  305 ps   stage clock to output 70, 410 um of spine
+   ``scan_*``, ``test_mode`` (func)        input      400 ps  305 ps   stage clock to output 70, 410 um of spine
                                                                        300, balance 30, rounded up
    ``scan_out`` (func)                     output     400 ps  270 ps   stage setup 30, spine 300, balance 30
    ``rst_n``                               input      (300)   300 ps   see below
-   every port (shift)                      both       2300    2065 ps  top budget 2000, spine 185 and its port
-                                                      ps               buffer, balance 30, rounded up
+   every port (shift)                      both       2.3 ns  2065 ps  top budget 2000, spine 185 and its port
+                                                                       buffer, balance 30, rounded up
    ======================================  =========  ======  =======  ==========================================
 
 ``rst_n`` was an asynchronous input at the RTL freeze, bounded at 300 ps to
@@ -110,7 +110,7 @@ table. The revised budgets are derived as the engine's.
    ======================================  =========  ======  =======  ==========================================
    ``event_*`` inputs                      input      355 ps  375 ps   top budget 285, port buffer 40, balance 30
    ``event_ready``                         output     355 ps  375 ps   as the event inputs
-   ``scan_*``, ``test_mode`` inputs (func) input      355 ps  395 ps   as the event stream
+   ``scan_*``, ``test_mode`` (func)        input      355 ps  395 ps   as the event stream
    ``scan_out`` (func)                     output     355 ps  465 ps   as the event stream
    ``trace_ready``                         input      250 ps  190 ps   clock to output 78, two gates 50,
                                                                        repeater 66, wire 30, balance 30
@@ -121,8 +121,8 @@ table. The revised budgets are derived as the engine's.
    ``cfg_*`` inputs                        input      200 ps  215 ps   as the engine's south inputs
    ``rst_n``                               input      (300)   300 ps   as the engine's, from a register at the
                                                                        centre of the spine
-   every port (shift)                      both       2300    2180 ps  as the engine; revised from the worst
-                                                      ps               flat shift figure (``scan_out``, 2160 ps)
+   every port (shift)                      both       2.3 ns  2180 ps  as the engine; revised from the worst
+                                                                       flat shift figure (``scan_out``, 2160 ps)
    ======================================  =========  ======  =======  ==========================================
 
 4 Resets and crossings
@@ -168,51 +168,65 @@ driving cell, because a view would otherwise count it into every arc.
 6 Flat timing against the budgets
 =================================
 
-The budgets above were set before the first layout. Flat timing of the top
-with the four engines and the front end, each with its own extracted
-parasitics and the top's constraints (``make flat-timing``, run P5), gives
-the figures in the following table, in functional mode at SS. For an
-input, the flat figure is the latest arrival at the partition's first cell
-after its clock edge, and for an output the time that the path still needs
-after the pin. Both are the worst over the four engine instances. The
-needed figure is the budget at which the partition alone would show the
-same worst slack as flat.
+Flat timing times the top with the four engines and the front end, each
+with its own netlist and extracted parasitics, against the top's
+constraints (``make flat-timing``). For an input, the flat figure is the
+latest arrival at the partition's first cell after its clock edge, and for
+an output the time that the path still needs after the pin, each the worst
+over the four engine instances. It is given here as the budget at which
+the partition alone would show the same worst slack as flat, so it compares
+with the budget directly. Setup is the worst flat slack of the group in
+functional mode at SS, and Hold the worst flat hold slack at FF.
 
-.. table:: Budgets and flat figures, run P5 (ps)
+Run P5 timed the layouts of the RTL freeze with the frozen budgets. The
+revised budgets of sections 2 and 3 were set from its figures, both
+partitions were laid out again with them, and the top on their new views,
+with the root reset of the specification's section 2.3. Run P6 times those
+layouts with the same constraints. The before and after figures are given
+in the following table (ps).
 
-   ============  =====================================  ====  ======  =======  ======  =========
-   Partition     Port group                             Dir   Budget  Flat SS  Needed  Slack SS
-   ============  =====================================  ====  ======  =======  ======  =========
-   psa_engine    ``search_*``                           in    200     327.3    190.6   +41.2
-   psa_engine    ``result_ready``                       in    200     194.3    209.1   +49.8
-   psa_engine    ``cfg_*`` inputs                       in    200     266.9    191.7   +51.7
-   psa_engine    ``fill_*``                             in    355     341.3    332.2   +32.2
-   psa_engine    ``scan_*``, ``test_mode``              in    400     316.9    285.7   +156.9
-   psa_engine    ``search_credit``                      out   200     253.5    295.6   +113.8
-   psa_engine    ``result_data``                        out   200     367.2    264.2   +28.1
-   psa_engine    ``result_valid``                       out   250     343.5    367.4   +51.4
-   psa_engine    ``basis_req_*``                        out   200     366.4    286.4   +44.5
-   psa_engine    ``cfg_rdata``                          out   200     249.7    191.8   +111.2
-   psa_engine    ``scan_out``                           out   400     227.3    252.6   +207.6
-   psa_frontend  ``event_*`` inputs                     in    355     380.8    359.8   +41.3
-   psa_frontend  ``trace_ready``                        in    250     167.9    174.4   +144.9
-   psa_frontend  ``cfg_*`` inputs                       in    200     324.8    195.6   +73.4
-   psa_frontend  ``scan_*``, ``test_mode``              in    355     369.0    377.6   +99.2
-   psa_frontend  ``event_ready``                        out   355     306.6    357.9   +78.3
-   psa_frontend  ``trace_data``                         out   200     354.3    202.5   +77.6
-   psa_frontend  ``trace_valid``                        out   250     346.8    384.0   +25.9
-   psa_frontend  ``cfg_rdata``                          out   200     162.9    94.9    +228.9
-   psa_frontend  ``scan_out``                           out   355     438.6    445.2   +0.4
-   ============  =====================================  ====  ======  =======  ======  =========
+.. table:: Budgets and flat figures, runs P5 and P6 (ps)
 
-Every port group meets flat at SS and FF, with hold no worse than +16.2 ps
-(the engine's fill inputs at FF). The worst fill-port path through the
-north strip's buffers meets with +32.2 ps of setup (review R3). The flat
-figures show where the spine's wires land: search data and configuration
-arrive later than their 200 ps, and the engines absorb it inside. These are
-the budgets of the RTL freeze. Their one revision after this first flat run
-is still to be made, from the needed column, and needs a new layout of
-every level. The only flat miss is on ``rst_n``, where the
-top's bound on the partition pins lands on the leaf pins behind them
-(``signoff/pending``).
+   ============  ===========================  ====  ======  ======  =======  ======  ======  =======  =======
+                                                   Run P5                   Run P6
+   Partition     Port group                   Dir   Budget  Flat    Setup    Budget  Flat    Setup    Hold FF
+   ============  ===========================  ====  ======  ======  =======  ======  ======  =======  =======
+   psa_engine    ``search_*`` inputs          in    200     190.6   +41.2    210     239.7   +23.6    +76.8
+   psa_engine    ``result_ready``             in    200     209.1   +49.8    225     257.2   +56.2    +84.8
+   psa_engine    ``cfg_*`` inputs             in    200     191.7   +51.7    210     189.0   +61.9    +70.0
+   psa_engine    ``fill_*``                   in    355     332.2   +32.2    350     332.0   +36.7    +23.0
+   psa_engine    ``scan_*``, ``test_mode``    in    400     285.7   +156.9   305     251.2   +156.0   +89.9
+   psa_engine    ``rst_n``                    in    --      --      -228.0   300     369.9   +118.0   +86.1
+   psa_engine    ``search_credit``            out   200     295.6   +113.8   315     341.3   +77.2    +71.1
+   psa_engine    ``result_data``              out   200     264.2   +28.1    280     298.1   +55.3    +68.2
+   psa_engine    ``result_valid``             out   250     367.4   +51.4    385     401.4   +65.1    +91.7
+   psa_engine    ``basis_req_*``              out   200     286.4   +44.5    305     378.4   +19.5    +68.2
+   psa_engine    ``cfg_rdata``                out   200     191.8   +111.2   210     233.7   +61.2    +73.0
+   psa_engine    ``scan_out``                 out   400     252.6   +207.6   270     225.7   +130.5   +78.1
+   psa_frontend  ``event_*`` inputs           in    355     359.8   +41.3    375     353.2   +63.0    +23.7
+   psa_frontend  ``trace_ready``              in    250     174.4   +144.9   190     140.7   +145.3   +100.2
+   psa_frontend  ``cfg_*`` inputs             in    200     195.6   +73.4    215     226.1   +37.4    +101.1
+   psa_frontend  ``scan_*``, ``test_mode``    in    355     377.6   +99.2    395     363.6   +114.0   +30.4
+   psa_frontend  ``rst_n``                    in    --      --      +502.6   300     164.0   +225.8   +146.4
+   psa_frontend  ``event_ready``              out   355     357.9   +78.3    375     365.2   +91.9    +84.2
+   psa_frontend  ``trace_data``               out   200     202.5   +77.6    220     261.8   +59.0    +77.6
+   psa_frontend  ``trace_valid``              out   250     384.0   +25.9    400     419.0   +86.7    +89.8
+   psa_frontend  ``cfg_rdata``                out   200     94.9    +228.9   110     4.6     +200.6   +91.5
+   psa_frontend  ``scan_out``                 out   355     445.2   +0.4     465     488.0   +37.1    +99.1
+   ============  ===========================  ====  ======  ======  =======  ======  ======  =======  =======
 
+Run P6 meets at SS and FF in both modes, with no negative slack (flat
+timing report, section 5). The worst flat setup slack is 0.0 ps at SS, on
+a path of the top alone, from the result queue's read pointer to
+``result_data[95]``, where flat timing counts the top's port delays from
+the mean clock arrival of all registers, about 8 ps earlier than the top's
+own sign-off. The worst hold is +9.7 ps at FF, inside the top's spine.
+Shift mode meets with +318.2 ps at SS and +9.7 ps of hold at FF.
+
+The new top layout moved the spine's wires, so several flat figures lie
+above the revised budgets (search data, basis requests, trace data and the
+front end's ``scan_out`` and configuration inputs). The partitions absorb
+them inside, and every group meets flat with at least +19.5 ps. The
+``rst_n`` rows of run P5 are the asynchronous reset wire of that layout,
+which missed by 228 ps at engine 0's bypass cell. In run P6 it is the
+clocked pin that a spine register drives.
