@@ -202,7 +202,7 @@ views_not_supply = grep -vxF $(foreach supply,$(VIEWS_SUPPLIES),-e $(supply))
 
 # $(1) file, $(2) path named in the stamp, $(3) stamp. True if the file
 # has the checksum that the stamp holds for that path.
-views_stamped = [ -f $(1) ] && [ "$$(md5sum < $(1) | cut -d' ' -f1)" = "$$(awk '$$2 == "$(2)" { print $$1 }' $(3) 2>/dev/null)" ]
+views_stamped = [ -f $(1) ] && [ "$$(md5sum < $(1) | cut -d' ' -f1)" = "$$(awk -v name="$(2)" '$$2 == name { print $$1 }' $(3) 2>/dev/null)" ]
 
 # $(1) level, $(2) folder of the views, $(3) scratch folder. Sets failed to
 # 1 on a missing or empty view, a view without a manifest line, a SPEF cut
