@@ -15,6 +15,9 @@ VIEWS_MODES     := func shift
 VIEWS_SUPPLIES  := VDD VSS
 VIEWS_SCRIPTS   := flow/views.tcl flow/setup.tcl flow/settings.tcl flow/settings_route.tcl
 
+# A whole sign-off also writes and checks the hand-off views.
+OWN_CHECKS      += views
+
 .PHONY: views views-bad
 
 # The views depend on the layout results, which the layout rules bring up
