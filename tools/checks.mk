@@ -54,22 +54,25 @@ fourstate-bad:
 	 && awk '$$1 == "basis_req_valid" && $$4 > 0 { found = 1 } END { exit !found }' $(FOURSTATE_BAD)/sim.log \
 	 && echo "fourstate-bad: the check failed as expected"
 
-# A copy of the bench expects the outputs in reset one edge earlier than the
-# specification gives (clk edge 3, reg_clk edge 2). The outputs become
-# defined exactly at the edges given, so both counts must then fail.
+# A copy of the bench expects each output in reset one edge earlier than the
+# specification gives (clk edge 4, reg_clk edges 2 and 3). The outputs become
+# defined exactly at the edges given, so all three counts must then fail.
 FOURSTATE_EARLY := $(CHECKS_DIR)/fourstate_early
 
 fourstate-early-bad:
 	@mkdir -p $(FOURSTATE_EARLY)
-	@sed -e 's/CORE_DEFINED_EDGE = 4;/CORE_DEFINED_EDGE = 3;/' -e 's/REG_DEFINED_EDGE  = 3;/REG_DEFINED_EDGE  = 2;/' \
+	@sed -e 's/CORE_DEFINED_EDGE  = 5;/CORE_DEFINED_EDGE  = 4;/' \
+	     -e 's/ACK_DEFINED_EDGE   = 3;/ACK_DEFINED_EDGE   = 2;/' \
+	     -e 's/RDATA_DEFINED_EDGE = 4;/RDATA_DEFINED_EDGE = 3;/' \
 	  $(FOURSTATE_BENCH) > $(FOURSTATE_EARLY)/psa_fourstate_tb.sv
 	@changed=$$(diff $(FOURSTATE_BENCH) $(FOURSTATE_EARLY)/psa_fourstate_tb.sv | grep -c "^>"); \
-	 [ $$changed -eq 2 ] || { echo "fourstate-early-bad: the patch changed $$changed lines, not 2"; exit 1; }
+	 [ $$changed -eq 3 ] || { echo "fourstate-early-bad: the patch changed $$changed lines, not 3"; exit 1; }
 	@$(call run_fourstate,$(CHECK_RTL),$(FOURSTATE_EARLY),$(FOURSTATE_EARLY)/psa_fourstate_tb.sv); \
 	 [ $$status -ne 0 ] \
 	 && grep -q "FOURSTATE FAIL" $(FOURSTATE_EARLY)/sim.log \
-	 && grep -Eq "^core outputs low in reset from clk edge 3 .* [1-9][0-9]* faults$$" $(FOURSTATE_EARLY)/sim.log \
-	 && grep -Eq "^reg_ack low .* from reg_clk edge 2 .* [1-9][0-9]* faults$$" $(FOURSTATE_EARLY)/sim.log \
+	 && grep -Eq "^core outputs low in reset from clk edge 4 .* [1-9][0-9]* faults$$" $(FOURSTATE_EARLY)/sim.log \
+	 && grep -Eq "^reg_ack low in reset from reg_clk edge 2 .* [1-9][0-9]* faults$$" $(FOURSTATE_EARLY)/sim.log \
+	 && grep -Eq "^reg_rdata 0 in reset from reg_clk edge 3 .* [1-9][0-9]* faults$$" $(FOURSTATE_EARLY)/sim.log \
 	 && echo "fourstate-early-bad: the check failed as expected"
 
 # ----------------------------------------------------------------------------
