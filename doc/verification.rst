@@ -79,14 +79,53 @@ bench never reaches inside the design. A run reads its case from
 ``tests/cases`` with ``$readmemh`` and ends with the line ``BENCH PASS`` or
 ``BENCH FAIL``. Any error fails the run, a missing or unreadable case file
 among them, and the run stops after twenty errors or at its watchdog (400 us
-of simulated time). Every run passes in Verilator, which sign-off uses. In
-the four-state simulator, with every register starting unknown, every run
-fails its first reset check, because ``result_valid`` is unknown in the first
-cycles of the core reset. The port-reset stages after the synchronizer start
-unknown and are cleared only by clock edges, so at power-up a handshake
-output can hold its unknown value for those cycles. With the registers
-started at 0 the runs pass. This is listed as an open weakness of the
-power-up reset, not of a reset in mid-traffic, where every register is known.
+of simulated time). Every run passes in Verilator, which sign-off uses, from
+random register values.
+
+The same runs are also made in the four-state simulator, with every register
+starting unknown. A separate test, ``psa_fourstate_tb`` in
+``tests/fourstate``, holds both resets low from the start with idle inputs.
+It checks the outputs in reset from the edges that the specification,
+section 2.3, gives for an unknown start, releases both resets at their
+minimum lengths, and then checks that no output of the top and no handshake
+between the partitions and the spine is unknown for 5,096 core cycles. Its
+resets are low from time 0 without a falling edge, so the asynchronous
+stages are cleared only by the first clock edge, as the specification's
+counts assume. The four-state targets are given in the following table. A
+target whose name ends in ``-bad`` runs a damaged copy and passes only when
+the check fails in the way given.
+
+.. table:: Four-state targets
+
+   =========================  ===============================================  =========================
+   Target                     Check                                            Result
+   =========================  ===============================================  =========================
+   ``fourstate``              ``psa_fourstate_tb``: ``event_ready``,           passed
+                              ``basis_req_valid`` and ``result_valid`` low
+                              from the fifth ``clk`` edge, ``reg_ack`` low
+                              from the third ``reg_clk`` edge and
+                              ``reg_rdata`` 0 from the fourth, up to each
+                              release, and 35 watched signals never unknown
+   ``fourstate-bad``          the same, with the request arbiter's pending     failed as expected
+                              flags not reset, must fail on
+                              ``basis_req_valid``
+   ``fourstate-early-bad``    the same bench expecting each output one edge    failed as expected
+                              early (``clk`` edge 4, ``reg_clk`` edges 2
+                              and 3) must fail on all three counts
+   ``bench-fourstate``        the twelve runs of section 3.4                   all twelve passed
+   ``bench-fourstate-bad``    the ``basic`` run with the arbiter's pending     failed as expected
+                              flags not reset must fail on the quiet-time
+                              check
+   =========================  ===============================================  =========================
+
+In ``fourstate`` the core outputs were sampled low at 133 edges, ``reg_ack``
+low at 11 and ``reg_rdata`` 0 at 10, and none of the watched signals was
+unknown in the 5,096 cycles after the release. In the early copy each of the
+three counts failed at its first sample, so the outputs become defined
+exactly at the edges that the specification gives. The four-state runs of
+the bench failed before at their first reset, where ``result_valid`` was
+still unknown at the third edge after ``rst_n`` fell. They pass with the
+unknown-start counts of section 3.3.
 
 ``clk`` takes its period from ``+period_ns`` (0.714 ns when absent) and
 ``reg_clk`` runs at 10 ns with an offset of 3.1 ns. Reset inputs change a
@@ -167,27 +206,96 @@ all-ones score, and its other fields as the case gives them.
 3.3 Checks in every run
 -----------------------
 
-Besides the results, every run checks the port rules below. Checks of a
-handshake are suspended from the fall of a reset input until six edges after
-it rises.
+Besides the results, every run checks the reset timing of the
+specification, section 2.3, and the port rules below. The bench samples the
+ports at each rising edge, where it sees the value that the previous edge
+produced, and counts the edges of each clock from the change of each reset
+input. The edges of the core reset that the bench checks are given in the
+following table.
 
-* ``event_ready``, ``basis_req_valid`` and ``result_valid`` are low when
-  sampled at the edges from the third after ``rst_n`` falls to the fifth
-  after it rises, and ``reg_ack`` likewise for ``reg_rst_n`` and
-  ``reg_clk``. For a reset with ``test_mode`` high the window runs from the
-  second edge after the fall to the first after the rise (section 3.4).
-* ``event_ready`` is high at every edge once the logic has left reset, as
-  long as fewer than 13 complete events have been taken since the core
-  reset. Twelve events leave 200 words free, so the queue must take the next
-  event whatever it has released.
+.. table:: Core reset edges
+
+   ==========================  =========================================  ==============================================
+   Rule                        Rising edges of ``clk``                    Check
+   ==========================  =========================================  ==============================================
+   Ports low                   third after ``rst_n`` falls to ninth       ``event_ready``, ``basis_req_valid`` and
+                               after it rises                             ``result_valid`` low
+   Offers held                 up to the third after the fall             a result or request offered as ``rst_n`` falls
+                                                                          keeps its valid and data
+   ``event_ready`` first high  tenth after the rise                       high
+   First beat                  eleventh after the rise                    a beat held on ``event_*`` from the first
+                                                                          cycle after reset is taken
+   Quiet time                  tenth to 4,104th after the rise            ``basis_req_valid`` low and no request taken
+   ==========================  =========================================  ==============================================
+
+The register reset is checked at the edges given in the following table.
+
+.. table:: Register reset edges
+
+   ===============  ============================================  =======
+   Port             Rising edges of ``reg_clk``                   Value
+   ===============  ============================================  =======
+   ``reg_ack``      second after ``reg_rst_n`` falls to fifth     low
+                    after it rises
+   ``reg_rdata``    fourth after the fall to fifth after the      0
+                    rise
+   ===============  ============================================  =======
+
+The first core reset and the first register reset of a run start from an
+unknown state, which is random in Verilator and unknown in the four-state
+simulator. For these two the bench takes the edges that the specification
+gives for an unknown start, so the core ports are judged from the fifth
+edge after ``rst_n`` falls and ``reg_ack`` from the third after
+``reg_rst_n`` falls. Every later reset starts from a defined state and is
+judged from the table's edges. The specification's reset table gives no
+edge for ``reg_rdata``, so its count from an unknown start, which holds for
+any start, serves every register reset. The bench's reset inputs fall a
+quarter period after an edge, where the asynchronous stages clear at once.
+The outputs are then defined one edge before each unknown-start count, and
+the four-state ``basic`` run still passed with every count lowered by one.
+
+The specification lets every figure of its table be one edge later in
+silicon, because a unit register can take the root's assertion in its setup
+window and a ``rst_n`` edge in the setup window of the root's first stage
+can be taken one edge late. Neither happens in RTL simulation without
+delays, so the bench checks the exact zero-delay edges. A run with timing,
+at gate level, would need that edge of allowance.
+
+In a reset with ``test_mode`` high the synchronizers are bypassed, and the
+bench takes the reset to act at the first edge after each change of
+``rst_n``. The ports must then be low from the first edge after the fall
+until ``rst_n`` rises, and the first-beat and quiet-time checks are left
+out. A run fails when ``test_mode`` changes while ``rst_n`` is high, or when
+``rst_n`` rises fewer than 128 edges after ``test_mode`` fell.
+
+After every functional core reset the basis memory sends a beat on each
+fill channel at the eighth and ninth edges after the rise, from a fill still
+in flight or as a lone beat for no request. The beat sampled at the ninth
+edge falls in the reset, and every beat from the first cycle after it that
+no request stands for must be dropped and counted. ``ENG_DROPPED`` is
+therefore compared exactly with the stale, lone and stray beats that the
+memory sent since the release. A register write whose ``reg_req`` rises
+after the internal reset has asserted, and is still high at the release,
+must be acknowledged only after the ninth edge and read back with its value
+(``TOP_SCRATCH`` in ``core_reset``, and a broadcast weight in the reset that
+ends test mode). The ``core_reset`` run fails unless at least one functional
+core reset lasts exactly 128 cycles. Every reset of the bench lasts the
+minimum of 128 ``clk`` or 8 ``reg_clk`` cycles, except the first reset of
+the runs without random stimulus, which holds both inputs low for 256
+``clk`` cycles, and the reset that ends test mode.
+
+The following port rules hold at every edge once the logic has left reset.
+The models suspend their own handshake checks from the fall of a reset input
+until its window in the tables above has ended.
+
 * Once the first reset has acted, every output of the core domain changes
   only at a ``clk`` edge, and ``reg_ack`` and ``reg_rdata`` only at a
   ``reg_clk`` edge, also when a reset input falls between edges.
 * ``basis_req_valid`` and ``result_valid`` stay high, with their data, until
   taken, and ``event_ready`` stays high from the first beat of an event to
   its last.
-* No request is taken within 4,101 cycles of the release of ``rst_n``
-  (5 cycles of synchronizer and the 4,096 quiet cycles).
+* No result is offered after a core reset before a basis request has been
+  taken.
 * An engine sends no request for a bank while its previous fill for that
   bank is open, its sequence numbers rise by one for each request of a bank,
   a fine request follows a coarse request of the same type and segment, and
@@ -195,18 +303,52 @@ it rises.
 * ``reg_rdata`` is stable while ``reg_ack`` is high after a read, and
   ``reg_ack`` never rises without a request.
 
+The room of the event queue is judged at every edge at which the ports
+decide it. Between events the queue holds whole events only, since a
+malformed event's words are released at once. ``event_ready`` must
+therefore be high while an event is in progress or fewer than 13 events are
+held, and low between events while 13 are held, because 13 events of 154
+words leave fewer than 154 of the 2,048 words free. The ports do not show
+when the front end releases an event's words, so the bench bounds the
+searches that have left from both sides. Searches leave one at a time in
+event and segment order, so a result proves that its search and all before
+it have left. A ``TOP_CREDITS`` read of c credits proves all but the last of
+the first 40 minus c, and an ``FE_LEVEL`` read between events gives the
+events held. From the other side, at most 40 searches start before a credit
+returns, and every credit needs a basis request taken since the reset. An
+event without a hit segment has no release time in the specification, so it
+counts as held for the upper bound and as released for the lower one. An
+edge is judged only where both bounds lie on the same side of 13.
+
+The cycle of a release is never seen. From the departure of an event's last
+search to the result or read that proves it, the bounds disagree and the
+edges are not judged, so a change that delays a release, or that ignores
+one in the room decode in the cycle in which it happens, can survive the
+bench. The ``malformed`` run narrows this with a part in which both bounds
+are exact (section 3.4).
+
+The following are not visible at the top's ports and are not checked by
+the bench: ``search_valid`` and ``search_credit`` between the top and each
+engine, the ``trace_valid`` and ``trace_ready`` handshake of the front end,
+the request arbiter's grants (only the order of the requests at
+``basis_req_*`` is seen), the port-side reset edges (the second after the
+fall and the eighth after the rise), and the release edge of the top's own
+core logic. The top's logic has nothing to offer in the cycles around its
+release, so an early release of it does not show. ``psa_fourstate_tb``
+watches the boundary handshakes for unknown values only.
+
 After the traffic has drained, the runs with searches read ``FE_EVENTS``,
 ``FE_DROPPED``, ``FE_SEARCHES``, ``FE_LEVEL``, ``TOP_RESULTS``,
 ``TOP_REQUESTS`` (against the requests that the basis memory accepted),
 ``TOP_CREDITS``, and each engine's ``ENG_DONE`` (against its results),
-``ENG_STATUS``, ``ENG_FILL_ERRORS`` and ``ENG_DROPPED`` (against the stray
-and stale beats that the basis memory sent).
+``ENG_STATUS``, ``ENG_FILL_ERRORS`` and ``ENG_DROPPED`` (against the stray,
+stale and lone beats that the basis memory sent).
 
 3.4 Runs
 --------
 
 The sign-off runs are listed below, with the review findings that each one
-covers. Together they take about 9 s in Verilator.
+covers. Together they take about 8 s in Verilator.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -249,12 +391,13 @@ covers. Together they take about 9 s in Verilator.
    * - ``+test=malformed``
      - A good event, a short event (100 beats), a long event (160 beats, last
        on beat 159) and a second good event. The bad ones carry new tags.
-       Then the two level sweeps described below, and 100 copies sent
-       with ``result_ready`` low until the queue holds the link off.
+       Then the two level sweeps described below, 100 copies sent with
+       ``result_ready`` low until the queue holds the link off, and the
+       settled room after a core reset with the requests held off.
      - The two good results and no other, ``FE_DROPPED`` = 2,
        ``FE_EVENTS`` = 2. Then ``FE_LEVEL`` after every trial of the sweeps,
-       ``FE_LEVEL`` = 2,002 in the full queue, and every result and counter
-       after each part.
+       ``FE_LEVEL`` = 2,002 in the full queue, ``event_ready`` against the
+       exact room, and every result and counter after each part.
      -
    * - ``+test=registers``
      - Reads and writes of every register, writes to read-only and unmapped
@@ -272,13 +415,14 @@ covers. Together they take about 9 s in Verilator.
        reset, and a register read and the first event beat start in the
        first cycle after it. Then three request stalls. Then the events once
        more without a reset, ``rst_n`` at minimum length with ``test_mode``
-       high while a result waits, and a functional reset after it.
-     - Every result after the last reset, the quiet time, the stale beats
-       against ``ENG_DROPPED``, the ports in reset, and fine requests ahead
-       of coarse ones in the 32 cycles after each stall, with both kinds
-       waiting after at least one of them. In test mode the ports in reset
-       from the second edge, every core register at its reset value, and no
-       result until the functional reset.
+       raised inside it while a result waits, register reads in test mode,
+       and a functional reset that takes ``test_mode`` down.
+     - Every result after the last reset, the quiet time, the stale and lone
+       beats against ``ENG_DROPPED``, the ports in reset, and fine requests
+       ahead of coarse ones in the 32 cycles after each stall, with both
+       kinds waiting after at least one of them. In test mode the ports in
+       reset from the first edge, every core register at its reset value,
+       and no result until the functional reset.
      - R1, R4, S2, S5
    * - ``+test=fill_errors +case=workload``
      - Every event of ``workload``, the third coarse fill one beat short,
@@ -354,22 +498,37 @@ being held off. In the RTL the link was held off after 74 copies, with
 counters. Every engine then has all ten trace-queue entries in use at once,
 which no other run reaches.
 
-The specification, section 2.2, says only that ``test_mode`` bypasses the
-reset synchronizers and forces every clock gate open. The bench takes this to
-mean that the internal reset follows ``rst_n`` directly, so the logic is
-cleared at the first edge after ``rst_n`` falls and released at the first
-edge after it rises. At the end of the ``core_reset`` run the events go round
-once more without a reset, ``result_ready`` is held low, and ``test_mode``
-rises together with the fall of ``rst_n``, so that no edge in traffic sees
-the clock gates forced open. ``event_ready`` and ``result_valid`` must be high
-as ``rst_n`` falls, or the timing check would be empty. ``test_mode`` falls
-16 edges after ``rst_n`` rises, once the synchronizers have released as well,
-because their own path would otherwise assert the reset again. Every
-core-domain register is then read: ``TOP_SCRATCH``, ``TOP_RESULTS``,
-``TOP_REQUESTS`` and ``TOP_CREDITS``, the front-end settings and counters,
-and each engine's ``ENG_DONE``, ``ENG_FILL_ERRORS`` and ``ENG_STATUS``. No
-result may be offered until a functional reset at minimum length sends the
-events again, and every result and counter is then checked as before.
+The specification, section 2.2, says that ``test_mode`` bypasses the reset
+synchronizers and forces every clock gate open, and that it may change only
+while ``rst_n`` is low, with a reset of at least the minimum length after
+its fall. The bench takes the bypass to mean that the internal reset follows
+``rst_n`` directly, so the logic is cleared at the first edge after
+``rst_n`` falls and released at the first edge after it rises. At the end
+of the ``core_reset`` run the events go round once more without a reset,
+and ``result_ready`` is held low. ``rst_n`` falls a quarter period after an
+edge and ``test_mode`` rises an eighth of a period later, so the bypass acts
+from the next edge and no edge in traffic sees the clock gates forced open.
+``event_ready`` and ``result_valid`` must be high as ``rst_n`` falls, or the
+timing check would be empty. ``rst_n`` rises 128 cycles later with
+``test_mode`` still high, and every core-domain register is then read in
+test mode: ``TOP_SCRATCH``, ``TOP_RESULTS``, ``TOP_REQUESTS`` and
+``TOP_CREDITS``, the front-end settings and counters, and each engine's
+``ENG_DONE``, ``ENG_FILL_ERRORS`` and ``ENG_STATUS``. No result may be
+offered until the functional reset that follows. For it ``rst_n`` falls
+again, ``test_mode`` falls 16 edges later, and ``rst_n`` rises 128 cycles
+after that, with the synchronizers in use again. A broadcast weight write
+raised inside this reset must then be performed, and every result and
+counter is checked as before.
+
+The ``malformed`` run ends with the queue's room settled. After a core reset
+with every basis request held off, the front end can start 40 searches and
+no more, so its releases stop there. The link sends events up to one search
+past the credits and waits until ``TOP_CREDITS`` reads 0 and ``FE_LEVEL``
+shows the events left, which makes both bounds of the room exact. It then
+sends copies until the queue holds it off for 1,000 cycles, and
+``event_ready`` is judged at every edge against the exact count, with the
+queue full at the end (``FE_LEVEL`` = 2,002). The requests are then let
+through, and every result and counter is checked.
 
 3.5 Throughput figure
 ---------------------
@@ -414,15 +573,20 @@ On the RTL it passed with a worst latency of 10 cycles.
 ----------
 
 The random start state of the reset runs comes from 300 cycles of random
-inputs before the first reset in Verilator, and from the random register
-starts of the gate-level runs. A write that a core reset performs twice is
+inputs before the first reset, on random register values in Verilator and
+on unknown ones in the four-state simulator, and from the random register
+starts of the gate-level runs. The reset edges are checked at zero delay
+only (section 3.3). A write that a core reset performs twice is
 not visible at the ports, so ``reg_reset`` checks only the value left
 behind. ``ENG_DONE`` is taken to count every search that returned a result,
 ``FILL_ERROR`` ones included. ``scan_en`` and ``scan_in`` are held at 0, and
 scan is covered by its own shift simulation, not by this testbench.
 ``test_mode`` is high only around the one reset of section 3.4, and no
 event is sent while it is high, because the specification does not say
-whether the design works with the clock gates forced open. The front-end
+whether the design works with the clock gates forced open. The register
+reads after the test-mode release take the register port and the
+configuration bus to work in test mode, which the specification does not
+state either. The front-end
 settings are at their reset values before that reset, since a write in
 traffic would change the results, so their reads after it show only that the
 reset did not disturb them. The weights are not read after it, and neither

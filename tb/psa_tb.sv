@@ -237,12 +237,15 @@ module psa_tb;
 
   // The bench samples at each rising edge the value that the previous edge
   // produced, so a port that the reset clears at edge k reads low from the
-  // sample at edge k+1. With test_mode high the synchronizers are bypassed,
-  // and the bench takes the reset to act at the first edge in either
-  // direction, so the window runs from the sample at fall+2 to rise+1.
+  // sample at edge k+1. The first reset of each domain starts from an
+  // unknown state and is judged from the later edges that the specification
+  // gives for it. With test_mode high the synchronizers are bypassed, and
+  // the bench takes the reset to act at the first edge in either direction,
+  // so the window runs from the sample at fall+2 to rise+1.
   int  core_fall_edges;
   int  core_rise_edges;
   int  core_low_edges;
+  int  core_assert_edge;
   bit  core_reset_seen;
   bit  core_bypassed;
   bit  core_window;
@@ -252,7 +255,11 @@ module psa_tb;
   int  minimum_resets;
   int  reg_fall_edges;
   int  reg_rise_edges;
+  int  reg_resets;
+  int  ack_assert_edge;
   bit  reg_reset_seen;
+  bit  reg_window;
+  int  test_mode_edges;
   bit  judging;
   real clk_edge_time;
   real reg_edge_time;
@@ -273,6 +280,7 @@ module psa_tb;
     core_fall_edges    = 0;
     core_rise_edges    = 0;
     core_low_edges     = 0;
+    core_assert_edge   = CORE_START_EDGE;
     core_reset_seen    = 1'b0;
     core_bypassed      = 1'b0;
     core_window        = 1'b0;
@@ -282,7 +290,11 @@ module psa_tb;
     minimum_resets     = 0;
     reg_fall_edges     = 0;
     reg_rise_edges     = 0;
+    reg_resets         = 0;
+    ack_assert_edge    = ACK_START_EDGE;
     reg_reset_seen     = 1'b0;
+    reg_window         = 1'b0;
+    test_mode_edges    = -1;
     judging            = 1'b0;
     core_settled       = 1'b0;
     register_settled   = 1'b0;
@@ -313,17 +325,24 @@ module psa_tb;
 
     // Edge counts
     if (!rst_n) begin
-      if (core_fall_edges == 0)
+      if (core_fall_edges == 0) begin
         core_resets++;
+        core_assert_edge = core_resets == 1 ? CORE_START_EDGE : CORE_ASSERT_EDGE;
+      end
       core_fall_edges++;
       core_rise_edges = 0;
       core_reset_seen = 1'b1;
       core_bypassed   = test_mode;
+      if (test_mode_edges >= 0 && test_mode === 1'b0)
+        test_mode_edges++;
     end else begin
       if (core_fall_edges > 0) begin
         core_low_edges = core_fall_edges;
         if (core_low_edges == CORE_RESET_MIN && !core_bypassed)
           minimum_resets++;
+        if (test_mode_edges >= 0 && test_mode_edges < CORE_RESET_MIN)
+          fail($sformatf("rst_n rose %0d cycles after test_mode fell", test_mode_edges));
+        test_mode_edges = -1;
       end
       core_fall_edges = 0;
       if (core_rise_edges < 1_000_000_000)
@@ -333,7 +352,7 @@ module psa_tb;
     if (core_bypassed)
       core_window = (!rst_n && core_fall_edges >= 2) || (rst_n && core_reset_seen && core_rise_edges <= 1);
     else
-      core_window = (!rst_n && core_fall_edges > CORE_ASSERT_EDGE)
+      core_window = (!rst_n && core_fall_edges > core_assert_edge)
                     || (rst_n && core_reset_seen && core_rise_edges <= CORE_RELEASE_EDGE + 1);
 
     // Sampled cycles in which the ports follow their own rules: from the
@@ -402,6 +421,10 @@ module psa_tb;
   always @(posedge reg_clk) begin
     reg_edge_time = $realtime;
     if (!reg_rst_n) begin
+      if (reg_fall_edges == 0) begin
+        reg_resets++;
+        ack_assert_edge = reg_resets == 1 ? ACK_START_EDGE : REG_ASSERT_EDGE;
+      end
       reg_fall_edges++;
       reg_rise_edges = 0;
       reg_reset_seen = 1'b1;
@@ -411,11 +434,13 @@ module psa_tb;
         reg_rise_edges++;
     end
 
-    if ((!reg_rst_n && reg_fall_edges > REG_ASSERT_EDGE)
-        || (reg_rst_n && reg_reset_seen && reg_rise_edges <= REG_RELEASE_EDGE + 1)) begin
-      if (reg_ack !== 1'b0)
-        fail("reg_ack not low in register reset");
-    end
+    // reg_rdata has no edge of its own in the reset table, so the count from
+    // an unknown start, which holds for any start, serves every reset.
+    reg_window = reg_rst_n ? reg_reset_seen && reg_rise_edges <= REG_RELEASE_EDGE + 1 : 1'b1;
+    if (reg_window && (reg_rst_n || reg_fall_edges > ack_assert_edge) && reg_ack !== 1'b0)
+      fail("reg_ack not low in register reset");
+    if (reg_window && (reg_rst_n || reg_fall_edges > RDATA_START_EDGE) && reg_rdata !== 32'h0)
+      fail($sformatf("reg_rdata %08h in register reset", reg_rdata));
 
     register_settled <= reg_rst_n && reg_reset_seen && reg_rise_edges > REG_RELEASE_EDGE + 1;
   end
@@ -430,6 +455,15 @@ module psa_tb;
   always @(reg_ack, reg_rdata) begin
     if (judging && $realtime != reg_edge_time)
       fail("a register-domain output changed between reg_clk edges");
+  end
+
+  // test_mode may change only while rst_n is low, and a reset of the minimum
+  // length must follow its fall.
+  always @(test_mode) begin
+    if (judging && rst_n !== 1'b0)
+      fail("test_mode changed with rst_n high");
+    if (judging && test_mode === 1'b0)
+      test_mode_edges = 0;
   end
 
   // ==========================================================================
@@ -643,24 +677,38 @@ module psa_tb;
     u_link.start_after(CORE_RELEASE_EDGE);
   endtask
 
-  // Called at a clk edge. test_mode rises with the reset, so that no edge in
-  // traffic sees the clock gates forced open. It falls only once the
-  // synchronizers have released as well, or their own path would assert the
-  // reset again.
-  localparam int BYPASS_HOLD = 16;
-
+  // Called at a clk edge. test_mode rises an eighth of a period after rst_n
+  // falls, so the bypass takes the reset at the first edge and no edge in
+  // traffic sees the clock gates forced open. rst_n rises in test mode.
   task automatic bypassed_reset(int cycles);
     #(clk_period / 4.0);
     outputs_at_fall = {event_ready, basis_req_valid, result_valid};
-    test_mode       = 1'b1;
     rst_n           = 1'b0;
     u_link.restart();
-    #(cycles * clk_period);
+    #(clk_period / 8.0);
+    test_mode = 1'b1;
+    #(cycles * clk_period - clk_period / 8.0);
     rst_n          = 1'b1;
     results_barred = 1'b1;
+  endtask
+
+  // Called at a clk edge in test mode. test_mode falls inside a reset and
+  // the reset goes on for the given cycles after it, because the bypass
+  // cells can glitch the synchronizers' clear pins as their select changes.
+  localparam int BYPASS_HOLD = 16;
+
+  task automatic leave_test_mode(int cycles);
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    u_link.restart();
     core_cycles(BYPASS_HOLD);
     #(clk_period / 4.0);
     test_mode = 1'b0;
+    #(cycles * clk_period);
+    rst_n = 1'b1;
+    u_results.restart();
+    u_basis.clear_counts();
+    u_link.start_after(CORE_RELEASE_EDGE);
   endtask
 
   task automatic both_resets(int core_cycles, int reg_cycles);
@@ -1430,9 +1478,10 @@ module psa_tb;
   localparam logic [31:0] WEIGHT_ACROSS = 32'h2468_ACE1;
 
   // The events go round once more without a reset, and rst_n falls with
-  // test_mode high while searches are in flight and a result waits. Every
-  // core register must then read its reset value, and no result may appear
-  // until a functional reset starts the events again.
+  // test_mode following it while searches are in flight and a result waits.
+  // With rst_n high again and test_mode still high, every core register must
+  // read its reset value, and no result may appear until the functional
+  // reset that takes test_mode down starts the events again.
   task automatic test_mode_reset();
     write_register({PART_TOP, TOP_SCRATCH}, $urandom | 32'h1);
 
@@ -1474,7 +1523,7 @@ module psa_tb;
     @(posedge clk);
     results_barred = 1'b0;
     fork
-      core_reset(CORE_RESET_MIN);
+      leave_test_mode(CORE_RESET_MIN);
       write_across_reset({PART_BROADCAST, 8'(ENG_WEIGHT0 + 5)}, WEIGHT_ACROSS);
     join
     for (int e = 0; e < 4; e++)

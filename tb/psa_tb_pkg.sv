@@ -25,6 +25,12 @@ package psa_tb_pkg;
   localparam int REG_ASSERT_EDGE   = 2;
   localparam int REG_RELEASE_EDGE  = 5;
 
+  // From an unknown start, the edges with the reset input low from which
+  // the core outputs, reg_ack and reg_rdata hold their reset values
+  localparam int CORE_START_EDGE   = 5;
+  localparam int ACK_START_EDGE    = 3;
+  localparam int RDATA_START_EDGE  = 4;
+
   typedef enum int {
     FAULT_NONE  = 0,
     FAULT_SHORT = 1,

@@ -16,22 +16,26 @@ module psa_fourstate_tb;
   localparam int  REG_RESET_MIN  = 8;
   localparam int  WATCH_CYCLES   = FILL_QUIET_CYCLES + 1000;
 
-  // Edges from an unknown start after which the outputs must be defined and
-  // low in reset, and the edges after each reset input rises at which the
-  // internal reset is removed
-  localparam int  CORE_DEFINED_EDGE = 4;
-  localparam int  REG_DEFINED_EDGE  = 3;
-  localparam int  CORE_RELEASE_EDGE = 9;
-  localparam int  REG_RELEASE_EDGE  = 5;
+  // Edges from an unknown start
+  localparam int  CORE_DEFINED_EDGE  = 5;
+  localparam int  ACK_DEFINED_EDGE   = 3;
+  localparam int  RDATA_DEFINED_EDGE = 4;
+
+  // Edges after each reset input rises at which the internal reset is removed
+  localparam int  CORE_RELEASE_EDGE  = 9;
+  localparam int  REG_RELEASE_EDGE   = 5;
 
   // ==========================================================================
   // Design, idle inputs
   // ==========================================================================
 
+  // Both resets are low from the start. A declaration value makes no
+  // falling edge at time 0, so the asynchronous stages are first cleared by
+  // a clock edge, as the counts above assume.
   logic                  clk;
-  logic                  rst_n;
+  logic                  rst_n     = 1'b0;
   logic                  reg_clk;
-  logic                  reg_rst_n;
+  logic                  reg_rst_n = 1'b0;
 
   logic                  event_ready;
   logic                  basis_req_valid;
@@ -110,7 +114,6 @@ module psa_fourstate_tb;
   bit register_released;
 
   initial begin
-    rst_n         = 1'b0;
     core_released = 1'b0;
     repeat (CORE_RESET_MIN) @(posedge clk);
     @(negedge clk);
@@ -119,7 +122,6 @@ module psa_fourstate_tb;
   end
 
   initial begin
-    reg_rst_n         = 1'b0;
     register_released = 1'b0;
     repeat (REG_RESET_MIN) @(posedge reg_clk);
     @(negedge reg_clk);
@@ -139,18 +141,22 @@ module psa_fourstate_tb;
   int reg_rise_edges;
   int core_reset_samples;
   int core_reset_faults;
-  int reg_reset_samples;
-  int reg_reset_faults;
+  int ack_reset_samples;
+  int ack_reset_faults;
+  int rdata_reset_samples;
+  int rdata_reset_faults;
 
   initial begin
-    clk_edges          = 0;
-    clk_rise_edges     = 0;
-    reg_edges          = 0;
-    reg_rise_edges     = 0;
-    core_reset_samples = 0;
-    core_reset_faults  = 0;
-    reg_reset_samples  = 0;
-    reg_reset_faults   = 0;
+    clk_edges           = 0;
+    clk_rise_edges      = 0;
+    reg_edges           = 0;
+    reg_rise_edges      = 0;
+    core_reset_samples  = 0;
+    core_reset_faults   = 0;
+    ack_reset_samples   = 0;
+    ack_reset_faults    = 0;
+    rdata_reset_samples = 0;
+    rdata_reset_faults  = 0;
   end
 
   always @(posedge clk) begin
@@ -178,13 +184,20 @@ module psa_fourstate_tb;
   end
 
   always @(negedge reg_clk) begin
-    if (reg_edges >= REG_DEFINED_EDGE && reg_rise_edges <= REG_RELEASE_EDGE) begin
-      reg_reset_samples++;
-      if (reg_ack !== 1'b0 || $isunknown(reg_rdata)) begin
-        if (reg_reset_faults == 0)
-          $display("ERROR %0t: after reg_clk edge %0d in reset, reg_ack %b, reg_rdata %h",
-                   $realtime, reg_edges, reg_ack, reg_rdata);
-        reg_reset_faults++;
+    if (reg_edges >= ACK_DEFINED_EDGE && reg_rise_edges <= REG_RELEASE_EDGE) begin
+      ack_reset_samples++;
+      if (reg_ack !== 1'b0) begin
+        if (ack_reset_faults == 0)
+          $display("ERROR %0t: after reg_clk edge %0d in reset, reg_ack %b", $realtime, reg_edges, reg_ack);
+        ack_reset_faults++;
+      end
+    end
+    if (reg_edges >= RDATA_DEFINED_EDGE && reg_rise_edges <= REG_RELEASE_EDGE) begin
+      rdata_reset_samples++;
+      if (reg_rdata !== 32'h0) begin
+        if (rdata_reset_faults == 0)
+          $display("ERROR %0t: after reg_clk edge %0d in reset, reg_rdata %h", $realtime, reg_edges, reg_rdata);
+        rdata_reset_faults++;
       end
     end
   end
@@ -341,17 +354,20 @@ module psa_fourstate_tb;
 
     $display("core outputs low in reset from clk edge %0d to edge %0d after the release: %0d samples, %0d faults",
              CORE_DEFINED_EDGE, CORE_RELEASE_EDGE, core_reset_samples, core_reset_faults);
-    $display("reg_ack low and reg_rdata defined from reg_clk edge %0d to edge %0d after the release: %0d samples, %0d faults",
-             REG_DEFINED_EDGE, REG_RELEASE_EDGE, reg_reset_samples, reg_reset_faults);
+    $display("reg_ack low in reset from reg_clk edge %0d to edge %0d after the release: %0d samples, %0d faults",
+             ACK_DEFINED_EDGE, REG_RELEASE_EDGE, ack_reset_samples, ack_reset_faults);
+    $display("reg_rdata 0 in reset from reg_clk edge %0d to edge %0d after the release: %0d samples, %0d faults",
+             RDATA_DEFINED_EDGE, REG_RELEASE_EDGE, rdata_reset_samples, rdata_reset_faults);
 
     if (!start_unknown)
       $error("FOURSTATE FAIL: the design did not start unknown");
     else if (core_reset_samples != CORE_RESET_MIN - CORE_DEFINED_EDGE + 1 + CORE_RELEASE_EDGE
-             || reg_reset_samples != REG_RESET_MIN - REG_DEFINED_EDGE + 1 + REG_RELEASE_EDGE)
+             || ack_reset_samples != REG_RESET_MIN - ACK_DEFINED_EDGE + 1 + REG_RELEASE_EDGE
+             || rdata_reset_samples != REG_RESET_MIN - RDATA_DEFINED_EDGE + 1 + REG_RELEASE_EDGE)
       $error("FOURSTATE FAIL: the reset windows were not sampled in full");
-    else if (core_reset_faults != 0 || reg_reset_faults != 0)
-      $error("FOURSTATE FAIL: %0d core and %0d register samples in reset unknown or high",
-             core_reset_faults, reg_reset_faults);
+    else if (core_reset_faults != 0 || ack_reset_faults != 0 || rdata_reset_faults != 0)
+      $error("FOURSTATE FAIL: %0d core, %0d reg_ack and %0d reg_rdata samples in reset off their reset values",
+             core_reset_faults, ack_reset_faults, rdata_reset_faults);
     else if (cycles <= 0 || failed != 0)
       $error("FOURSTATE FAIL: %0d signals unknown or never sampled", failed);
     else
