@@ -182,7 +182,13 @@ if {$level eq "psa_locator"} {
     set partition_west($name) $x0
     set partition_east($name) $x1
     check [expr {[$inst getOrient] eq "R0"}] "$name is [$inst getOrient], not R0"
-    check [expr {$die_y1 - $y1 <= $north_strip_height + 0.5}] "$name does not abut the north strip"
+    # The engines' fill pins face the north strip. The front end has no
+    # north port and sits on the spine with its south pins.
+    if {$name eq "u_frontend"} {
+      check [expr {abs($y0 - $die_y0 - $spine_height) <= 0.5}] "$name does not sit on the spine"
+    } else {
+      check [expr {$die_y1 - $y1 <= $north_strip_height + 0.5}] "$name does not abut the north strip"
+    }
     check [expr {$y0 - $die_y0 >= $spine_height - 0.01}] "$name leaves less than the spine under it"
     if {$previous_name ne ""} {
       set channel [expr {$x0 - $previous_east}]
