@@ -47,7 +47,7 @@ regions of the top are given in the following table.
    Spine         y 0 to 20.250, whole width            dispatch, results, requests, configuration,
                                                        one pipeline stage under each engine
    North strip   y 263.250 to 268.380, whole width     buffers of the fill and request ports
-   East column   x 1,020.816 to 1,073.520              result merge, register port and its
+   East column   x 1,019.088 to 1,073.520              result merge, register port and its
                                                        synchronizers
    Channels      9.936 wide, 11.664 east of the        the basis request climbs the wider one
                  front end
@@ -65,29 +65,23 @@ following table. Origins are lower left corners in the top's coordinates.
    ==============  ================  ===================  ====================
    Instance        Level             Origin (um)          Outline (um)
    ==============  ================  ===================  ====================
-   ``u_engine0``   ``psa_engine``    (0.000, 20.250)      217.296 x 243.000
-   ``u_engine1``   ``psa_engine``    (227.232, 20.250)    217.296 x 243.000
-   ``u_frontend``  ``psa_frontend``  (454.464, 20.250)    110.160 x 243.000
-   ``u_engine2``   ``psa_engine``    (576.288, 20.250)    217.296 x 243.000
-   ``u_engine3``   ``psa_engine``    (803.520, 20.250)    217.296 x 243.000
+   ``u_engine0``   ``psa_engine``    (0.000, 20.250)      216.864 x 243.000
+   ``u_engine1``   ``psa_engine``    (226.800, 20.250)    216.864 x 243.000
+   ``u_frontend``  ``psa_frontend``  (453.600, 20.250)    110.160 x 228.960
+   ``u_engine2``   ``psa_engine``    (575.424, 20.250)    216.864 x 243.000
+   ``u_engine3``   ``psa_engine``    (802.224, 20.250)    216.864 x 243.000
    ==============  ================  ===================  ====================
 
 Partition origins and sizes are multiples of 0.432 um, so that their pins
 stay on the top's M5 tracks. The engines reach the north strip, so that
 each engine's fill pins lie directly under its own fill ports.
 
-The front end's height is being revised to reach its 64% utilization
-target, against 60.5% in run P5. The front end's floorplan script now keeps
-the width at 110.160 um, which its two macro pairs set, derives the height
-from the target and rounds it up to two rows, at most 243.000 um. A
-floorplan with the revised script, on 4,248 um² of cells and 11,236 um² of
-macros, gave an outline of 110.160 by 228.960 um. The front end keeps its
-lower edge on the spine, and the top fills the rows above it. The die size
-does not change, because the engines set the height. The engine's outline
-follows its synthesized cell area, and its latest layout is 216.864 um
-wide, so the next layout of the top will move the origins in the table.
-Neither new outline had been placed in a layout of the top when this was
-written.
+The front end's width, 110.160 um, is set by its two macro pairs, and its
+height follows from its 64% utilization target, rounded up to two rows.
+It has no port on its north edge, so it sits on the spine like the engines
+and the top's rows fill the 14.040 um above it, under the north strip. The
+engine's width follows from its synthesized cell area at 62%. The die size
+follows from the engines' height and the 4:1 aspect.
 
 3 Pins
 ======
@@ -360,8 +354,10 @@ asynchronous clear at the centre of the spine. The top's core logic, each
 engine and the front end then take their reset from their own plain
 register on ``clk`` into their own synchronizer, of three stages with an
 asynchronous clear and two plain stages. Every unit is the same number of
-stages from ``rst_n`` and enters and leaves reset at the same edge. The
-edges at the top's ports are given in the following table, counted in
+stages from ``rst_n`` and leaves reset at the same edge. At assertion a unit
+whose register samples the root in its setup window can enter reset one
+edge after the others, and a transfer between two units in that cycle is
+dropped on both sides. The edges at the top's ports are given in the following table, counted in
 rising edges of ``clk``.
 
 .. table:: Core reset at the top's ports
@@ -376,19 +372,19 @@ rising edges of ``clk``.
    ``event_ready`` first high             tenth after ``rst_n`` rises
    =====================================  ===============================
 
-An ``rst_n`` edge that falls in the setup window of the first stage can be
-taken one edge later, so every figure may be one edge later. With
-``rst_n`` low and ``clk`` running, ``event_ready``, ``basis_req_valid``
-and ``result_valid`` are defined and low from the fourth rising edge of
-``clk``, also from an unknown start. After the release, the first event
+Every figure may be one edge later, at release when ``rst_n`` rises in the
+setup window of the root's first stage, and at assertion as above. From an
+unknown start with ``rst_n`` low and ``clk`` running, ``event_ready``,
+``basis_req_valid`` and ``result_valid`` are defined and low from the fifth
+rising edge of ``clk``. After the release, the first event
 beat is taken at the second edge after the internal reset is removed,
 ``fill*`` beats that arrive before the first request are dropped, and
 ``basis_req_valid`` stays low for 4,096 cycles.
 
-The top's layout of run P5, and the views written from it, still carry the
-earlier scheme, in which ``rst_n`` reached each level's synchronizer
-directly and the internal reset was removed at the fifth rising edge after
-``rst_n`` rose.
+The root's three stages and the six unit registers are on no scan chain,
+and test mode bypasses them, so no scan pattern tests them. A production
+test should include one functional reset followed by reads of each
+partition's reset values through the register port.
 
 7.2 Register reset and lengths
 ------------------------------
@@ -397,8 +393,9 @@ directly and the internal reset was removed at the fifth rising edge after
 kind. It asserts the port-side reset at the first rising edge of
 ``reg_clk`` after it falls and the internal reset at the second, and
 removes them at the fourth and fifth after it rises. With ``reg_rst_n`` low
-and ``reg_clk`` running, ``reg_ack`` is low and ``reg_rdata`` defined from
-the third rising edge of ``reg_clk``. The minimum lengths are given in the
+and ``reg_clk`` running, ``reg_ack`` is low from the third rising edge of
+``reg_clk``, and ``reg_rdata`` is 0 from the fourth, also from an unknown
+start. The minimum lengths are given in the
 following table.
 
 .. table:: Minimum reset lengths
@@ -417,7 +414,10 @@ performed as a new one. ``reg_rst_n`` alone leaves the core and its
 searches undisturbed. SRAM contents are not cleared by either.
 
 In ``test_mode`` every reset synchronizer is bypassed and ``rst_n`` and
-``reg_rst_n`` act directly. Shift mode holds both resets high.
+``reg_rst_n`` act directly. ``test_mode`` may change only while ``rst_n`` is
+low, and a reset of at least the minimum length must follow its fall,
+because the bypass cells feed the synchronizers' clear pins and can glitch
+while their select changes. Shift mode holds both resets high.
 
 8 Scan
 ======
