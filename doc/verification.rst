@@ -601,19 +601,31 @@ logic at each level, and needs 26 and 14 of them caught. A mutant that the
 check proves equivalent, or sets aside by its own rule, is replaced by
 another. Each partition runs the twelve runs of section 3.4 through the top,
 with the partition in its place. The following table gives the mutants
-caught with the default draw, before and after the queue-room rule of
-section 3.3, the full queue and the test-mode reset were added.
+caught with the default draw: before and after the queue-room rule of
+section 3.3, the full queue and the test-mode reset were added, and with
+the bench of the root reset (section 3.1), whose reset edges, first
+transfers, cycle-bounded queue room and test-mode reads were added to
+answer the top's survivors. The last column comes from mutant runs of
+commit e7272e6 on the RTL with the root reset.
 
 .. table:: Mutants caught
 
-   ==========  ==========  ==========  ==========  ==========
-   Level       All before  All after   Control     Control
-                                       before      after
-   ==========  ==========  ==========  ==========  ==========
-   Front end   27          29          17          19
-   Engine      25          27          17          17
-   Top         23          23          16          16
-   ==========  ==========  ==========  ==========  ==========
+   ==========  ==========  ==========  ==========  ==========  ==========
+   Level       All before  All after   Control     Control     All and
+                                       before      after       control,
+                                                               root reset
+   ==========  ==========  ==========  ==========  ==========  ==========
+   Front end   27          29          17          19          29, 20
+   Engine      25          27          17          17          27, 17
+   Top         23          23          16          16          23, 16
+   ==========  ==========  ==========  ==========  ==========  ==========
+
+At the top three attempts left the figure at 23 of 30. The check was given
+eight times its time (``patience``), and its proof still decided none of
+the survivors. The checks of the first transfer at each port after reset,
+and the cycle-bounded model of the event queue's room, caught none of
+them either, because each survivor changes no port in any sequence that
+the bench can drive. The top's bar stays open (``signoff/pending``).
 
 The additions caught the mutants in the following table. The check counts a
 run that hangs as a catch. The engine's free-entry mutant makes the
@@ -691,19 +703,20 @@ The top's survivors are the following. The additions caught none of them.
    ==============================================  ==============================  =====================================================
    ``psa_engine_control``, ``fine_request``        state bit 3 stuck at 0 in the   Only the unused state code 13 then decodes as
                                                    ``SLOT_COARSE_END`` compare     ``SLOT_COARSE_END``, and no transition reaches it.
-   ``psa_frontend_control``, ``core_energy_q``     bit 2 inverted in the arm that  Only the returns of energy beats 1 to 4 take that arm.
-                                                   keeps the value while the       They come before beat 5, which loads the register
-                                                   event's energies return         again before its first use.
+   ``psa_request_arbiter``, ``coarse``             phase compare stuck at 1, so    A fine request is granted ahead of every coarse one,
+                                                   every waiting request counts    so the coarse set is used only when no fine request
+                                                   as coarse                       waits, and then it holds every waiting request anyway.
    ``psa_engine_trace_queue``, ``wait_head_q``     bit 2 stuck at 0 in the wrap    The pointer wraps at 9 and never holds 13, the only
                                                    compare                         value that the change affects.
    ``psa_spine_centre``, ``frontend_selected_q``   held value inverted             The flag toggles between reads, but the return is
                                                                                    sampled a fixed, even number of cycles after the
                                                                                    read strobe, where the flag has its loaded value.
-   ``psa_reset_sync`` in ``u_core_reset``          second release stage stuck      The top's logic and its spine stages leave reset two
-                                                   at 1                            edges early. Their outputs are idle then, because a
-                                                                                   search needs a whole event, requests wait for the
-                                                                                   engines' quiet time, and the specification bounds no
-                                                                                   acknowledge by the core's release.
+   ``psa_reset_sync`` in ``u_core_reset``          second release stage stuck      The top's core logic and its spine stages leave reset
+                                                   at 1                            one edge before the partitions. Their outputs are idle
+                                                                                   then, because a search needs a whole event, requests
+                                                                                   wait for the engines' quiet time, and the
+                                                                                   specification bounds no acknowledge by the core's
+                                                                                   release.
    ``psa_sync`` in ``u_request_sync``              ``stage2`` not reset            ``stage1`` is cleared and ``stage2`` follows it one
                                                                                    cycle later, well inside the 128-cycle reset.
    ``psa_engine_trace_queue``, macro write data    container bit 12 stuck at 1     The datapath reads only the 12 low bits of each
