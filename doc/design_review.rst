@@ -43,16 +43,17 @@ or run that covers it.
      - Results merged along the spine, one search bus each side, spine
        20 um, worst cut about 410 wires.
      - Global route of the top with the partition abstracts: no gcell edge
-       short of tracks, and 107, 106 and 69 edges over the adjusted capacity
-       on M2, M4 and M6, the tightest spot under the front end at 98% (run
-       P4). The detailed route closes with no marker.
+       short of tracks, and 153, 103 and 59 edges over the adjusted capacity
+       on M2, M4 and M6, the tightest spot in the spine at 96% (run P6). The
+       detailed route closes with no marker.
    * - R3
      - The fill ports had no top cell within 246 um, and a detour cost about
        150 ps of the 285 ps budget.
      - serious
      - A 5 um top strip along the north edge holds the port buffers.
      - Top floorplan ``flow/`` and flat timing of the worst fill-port path,
-       which meets with +32.2 ps at SS (port budgets, section 6, run P5).
+       which meets with +36.7 ps at SS and +23.0 ps of hold at FF (port
+       budgets, section 6, run P6).
    * - R4
      - A fill still in flight across a core reset was taken as the next
        fill, and every later fill landed one request late.
@@ -102,7 +103,7 @@ or run that covers it.
      - moderate
      - SRAM power from the Liberty, raised to the specification's figure
        where lower; IR drop split 1.0% per partition and 1.5% in the top.
-     - Sign-off ``power`` and ``ir`` at each level (run P5). The Liberty
+     - Sign-off ``power`` and ``ir`` at each level (run P6). The Liberty
        figures of every SRAM lie above the specification's, so none is
        raised.
    * - R10
@@ -216,10 +217,10 @@ the run that found it.
      - Each engine chain passes a plain register (``psa_scan_stage``)
        beside the top's scan pins on its way in and out, so the wire has a
        cycle of its own (specification, section 2.2). The engine's
-       functional scan budget is 400 ps.
+       functional scan budget was 400 ps, and 305 ps after the revision.
      - The top's unit test of the chain mapping, the scan shift check
        (``make scan-shift``) through the stages, and the top's sign-off
-       timing.
+       timing (run P6).
    * - L2
      - Synthesis built each synchronizer's test bypass as an OA222 with the
        consensus term of ``rst_n`` and the plain stage, which stays
@@ -230,7 +231,7 @@ the run that found it.
      - The bypass is one kept AO22 cell of the kit behind the wrapper
        ``psa_test_mux``, which the case value of ``test_mode`` cuts.
      - Sign-off crossing check at each level, and the equivalence of each
-       routed netlist with ``test_mode`` left free.
+       routed netlist with ``test_mode`` left free (run P6).
 
 4 Review of the reset distribution
 ==================================
@@ -270,8 +271,10 @@ a review simulation that is not kept in the repository.
        too, a plain stage after the root's cleared stages makes the root
        output change only at clock edges, at the cost of one more edge in
        each direction.
-     - open. An RTL simulation samples every register at the same instant
-       and cannot show the spread.
+     - Specification, section 2.3, corrected: a unit may enter reset one
+       edge after the others, and every figure may be one edge late. Not
+       simulated, because an RTL simulation samples every register at the
+       same instant and cannot show the spread.
    * - C2
      - ``test_mode`` falls while ``rst_n`` is high. The six kept AO22 cells
        that drive a unit's reset input (``u_core_rst_bypass``,
@@ -292,7 +295,10 @@ a review simulation that is not kept in the repository.
        ``test_mode`` falls. The bench's test-mode reset lowers
        ``test_mode`` 16 cycles after ``rst_n`` rises and should lower it
        while ``rst_n`` is still low.
-     - open
+     - Specification, section 2.2, states the rule. The bench's test-mode
+       reset now raises and lowers ``test_mode`` only while ``rst_n`` is
+       low, with a minimum-length reset after its fall, and a guard fails
+       any run that breaks the rule (bench run ``core_reset``, run P6).
    * - C3
      - Power-up with ``rst_n`` low from the start. Section 2.3 gives the
        fourth edge for every core-domain output and says that the count
@@ -310,7 +316,11 @@ a review simulation that is not kept in the repository.
      - In section 2.3 give the fifth edge with the stated allowance, or
        state that ``rst_n`` clears the root before the first edge and keep
        the fourth.
-     - open
+     - Specification, section 2.3, gives the fifth edge for the core
+       outputs and the fourth for ``reg_rdata``. ``make fourstate`` checks
+       exactly these edges with both resets low from the start and no edge
+       at time 0, and ``make bench-fourstate`` runs the whole bench from an
+       unknown start (run P6).
    * - C4
      - Timing of the new paths. ``root_release_n`` runs from the root near
        the centre (x about 509 um) to the register of engine 0, whose
@@ -327,7 +337,10 @@ a review simulation that is not kept in the repository.
        partition views at every corner, with hold repair on the five
        partition reset nets. The latest synthesis of the top keeps the six
        registers apart, which this relies on.
-     - open
+     - Run P6: the top's layout and sign-off timing meet with the new
+       paths, and flat timing gives the engines' ``rst_n`` pins +118.0 ps
+       of setup at SS and +86.1 ps of hold at FF, and the front end's
+       +225.8 ps and +146.4 ps (port budgets, section 6).
    * - C5
      - Assertion through clear-to-output arcs. At the first edge after
        ``rst_n`` falls, ``core_rst_q`` clears the core synchronizer, whose
@@ -342,7 +355,8 @@ a review simulation that is not kept in the repository.
      - note
      - Time these paths in the top's flat timing with preset and clear
        arcs enabled, or accept them on the reasoning of C1.
-     - open
+     - Accepted on the reasoning of C1, which section 2.3 now allows. The
+       paths are not timed.
    * - C6
      - Scan test. In test mode each unit's reset input is ``rst_n`` through
        one kept AO22, and the unit's own bypass adds another, so ATPG
@@ -355,8 +369,9 @@ a review simulation that is not kept in the repository.
      - None needed in the RTL. The production test should include one
        functional reset followed by reads of reset values in every
        partition.
-     - open. The scan shift check (``make scan-shift``) covers the chains
-       only.
+     - The integration notes, section 7.1, ask for the functional reset in
+       production test. The scan shift check (``make scan-shift``) covers
+       the chains only.
    * - C7
      - Edge counts and release, a case found correct. With the real
        partitions in a review simulation, the port-side and internal
@@ -379,8 +394,9 @@ a review simulation that is not kept in the repository.
      - None needed.
      - Top unit bench ``tests/unit/top/top_unit_tb.sv``, group
        ``reset order``, with stand-in partitions and ``trace_ready`` in
-       place of ``event_ready``. ``event_ready`` at the tenth edge with the
-       real front end was seen only in the review simulation.
+       place of ``event_ready``. With the real partitions, every run of the
+       top's bench checks the ports low from the third edge to the ninth
+       and ``event_ready`` first high at the tenth (run P6).
    * - C8
      - ``rst_n`` pulse shorter than a cycle, a case found correct. The
        root's stages clear at once and refill over three edges, so every
