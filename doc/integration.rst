@@ -57,7 +57,7 @@ regions of the top are given in the following table.
 --------------
 
 Every partition is placed in orientation R0 with its lower edge on the
-spine. The placements in the current layout of the top are given in the
+spine. The placements in the layout of run P6 are given in the
 following table. Origins are lower left corners in the top's coordinates.
 
 .. table:: Partition placements
@@ -89,7 +89,7 @@ follows from the engines' height and the 4:1 aspect.
 Every signal pin is a shape 24 nm wide on the die edge, 84 nm deep (96 nm
 for ``clk``). South and north pins are on M5 and east pins on M4. The west
 edge has no pin. The positions below are the spans of the pin centres
-along their edge in the current layout. The exact shapes are in the LEF
+along their edge in the layout of run P6. The exact shapes are in the LEF
 view (section 9).
 
 .. table:: South edge (M5, y = 0)
@@ -97,12 +97,12 @@ view (section 9).
    ===================  ==========================================  =====  ====================
    Interface            Ports                                       Pins   x span (um)
    ===================  ==========================================  =====  ====================
-   Event stream         ``event_data``, ``event_valid``,            131    471.276 to 548.172
+   Event stream         ``event_data``, ``event_valid``,            131    470.412 to 523.308
                         ``event_last``, ``event_ready``
-   Core clock           ``clk``                                     1      509.772
-   Core reset           ``rst_n``                                   1      510.060
-   Test                 ``scan_en``, ``test_mode``                  2      496.428, 509.964
-   Scan                 ``scan_in[20:0]``, ``scan_out[20:0]``       42     479.820 to 539.724
+   Core clock           ``clk``                                     1      508.908
+   Core reset           ``rst_n``                                   1      506.700
+   Test                 ``scan_en``, ``test_mode``                  2      506.604, 530.796
+   Scan                 ``scan_in[20:0]``, ``scan_out[20:0]``       42     478.956 to 538.860
    ===================  ==========================================  =====  ====================
 
 .. table:: North edge (M5, y = 268.380)
@@ -110,12 +110,12 @@ view (section 9).
    ===================  ==========================================  =====  ====================
    Interface            Ports                                       Pins   x span (um)
    ===================  ==========================================  =====  ====================
-   Fill channel 0       ``fill0_data``, ``fill0_valid``,            514    15.756 to 165.420
+   Fill channel 0       ``fill0_data``, ``fill0_valid``,            514    15.660 to 165.516
                         ``fill0_last``
-   Fill channel 1       ``fill1_*``                                 514    242.988 to 392.748
-   Fill channel 2       ``fill2_*``                                 514    592.236 to 741.708
-   Fill channel 3       ``fill3_*``                                 514    819.276 to 968.844
-   Basis requests       ``basis_req_valid``, ``basis_req_ready``,   34     544.716 to 572.172
+   Fill channel 1       ``fill1_*``                                 514    242.508 to 392.364
+   Fill channel 2       ``fill2_*``                                 514    591.084 to 741.036
+   Fill channel 3       ``fill3_*``                                 514    817.836 to 967.788
+   Basis requests       ``basis_req_valid``, ``basis_req_ready``,   34     543.852 to 571.596
                         ``basis_req_data``
    ===================  ==========================================  =====  ====================
 
@@ -126,9 +126,9 @@ view (section 9).
    ===================  ==========================================  =====  ====================
    Results              ``result_data``, ``result_valid``,          130    2.028 to 22.572
                         ``result_ready``
-   Register clock       ``reg_clk``                                 1      13.932
-   Register reset       ``reg_rst_n``                               1      12.876
-   Register port        ``reg_req``, ``reg_write``, ``reg_addr``,   83     10.764 to 19.980
+   Register clock       ``reg_clk``                                 1      12.300
+   Register reset       ``reg_rst_n``                               1      11.340
+   Register port        ``reg_req``, ``reg_write``, ``reg_addr``,   83     9.036 to 18.732
                         ``reg_wdata``, ``reg_ack``, ``reg_rdata``
    ===================  ==========================================  =====  ====================
 
@@ -242,30 +242,30 @@ so M8 and M9 carry power only.
 The specification limits the static drop to 2.5% of the supply on each
 rail, shared as 1.0% inside each partition and 1.5% in the top. The limits
 cover the block's own grid, from its supply pins down, so the chip's grid
-above the M9 straps needs a share of its own. The figures of run P5 are
+above the M9 straps needs a share of its own. The figures of run P6 are
 given in the following table. All are estimates, because the SRAM power
 that they rest on comes from the fakeram views.
 
-.. table:: Static IR drop, run P5 (estimates)
+.. table:: Static IR drop, run P6 (estimates)
 
    =====================  =====  ===========  ===========  =====================
    Level                  Share  VDD          VSS          Source
    =====================  =====  ===========  ===========  =====================
-   ``psa_locator``        1.5%   1.03%        1.10%        sign-off
-   ``psa_engine``         1.0%   0.33%        0.34%        sign-off
-   ``psa_frontend``       1.0%   0.37%        0.38%        sign-off
-   Top with front end     2.5%   1.40%        1.48%        ``make ir-sum``
-   Top with an engine     2.5%   1.36%        1.43%        ``make ir-sum``
+   ``psa_locator``        1.5%   0.81%        0.93%        sign-off
+   ``psa_engine``         1.0%   0.43%        0.40%        sign-off
+   ``psa_frontend``       1.0%   0.30%        0.29%        sign-off
+   Top with front end     2.5%   1.10%        1.22%        ``make ir-sum``
+   Top with an engine     2.5%   1.24%        1.33%        ``make ir-sum``
    =====================  =====  ===========  ===========  =====================
 
 The summed figure adds each partition's drop to the top's. The worst,
-1.48% on ``VSS`` (10.3 mV), lies under the 2.5% limit.
+1.33% on ``VSS`` (9.3 mV), lies under the 2.5% limit.
 
 5.3 Power
 ---------
 
-The sign-off power of the whole block on the test workload is 491.0 mW
-(estimate). Each engine draws 107.2 mW and the front end 49.0 mW
+The sign-off power of the whole block on the test workload is 491.3 mW
+(estimate, run P6). Each engine draws 107.3 mW and the front end 49.1 mW
 (estimates). Each SRAM draws 3.9 to 4.2 mW by its Liberty (estimate), above
 the specification's floor of 2.5 mW for ``fakeram_256x128`` and 2.0 mW for
 ``fakeram7_64x256``.
@@ -333,9 +333,11 @@ top's Liberty views give the block's own part of each port path as setup,
 hold and clock-to-output arcs from the ``clk`` or ``reg_clk`` pin, so a
 chip-level timer that reads them needs no budget.
 
-In run P5 the worst setup slack at SS (0.63 V, 100 C) was +3.1 ps at the
-top, +9.4 ps in the engine and +18.3 ps in the front end, and the worst
-hold slack at FF +9.3, +10.0 and +10.2 ps. Every level met both in both
+In run P6 the worst setup slack at SS (0.63 V, 100 C) was +5.1 ps at the
+top, +18.5 ps in the engine and +27.1 ps in the front end, and the worst
+hold slack at FF +9.7, +10.2 and +10.6 ps. Flat timing of the top with
+every partition's netlist and parasitics met too, with 0.0 ps of setup at
+SS on a port path of the top and +9.7 ps of hold at FF. Every level met both in both
 modes at SS, TT and FF. Paths into and out of the SRAMs are timed on their
 typical-only Liberty, with twice the on-chip derate, so the slacks of the
 partitions are estimates where they include such a path.
@@ -446,7 +448,7 @@ An engine chain is two flops longer at the top's pins than the engine's
 own chain (2,251 for chain 0, 2,252 for the others). A chain may invert,
 since the scan flops have an inverting output and repair adds inverters.
 The polarity is a property of each layout, and the scan shift check
-reports it with the length. In its last run chain 0 of every engine (top
+reports it with the length. In run P6 chain 0 of every engine (top
 bits 0, 4, 8 and 12) and chain 20 inverted, and the others did not. Only
 shifting through every chain was simulated (``make scan-shift``). No test
 patterns were generated.
@@ -530,29 +532,20 @@ checks that read each view are given in the following table.
 10 Open items
 =============
 
-The items that are still open when this is written are given in the
-following table.
+The items that are open at release 1.0 (run P6) are given in the following
+table.
 
 .. table:: Open items
 
    ==============================================  ==============================================
    Item                                            State
    ==============================================  ==============================================
-   Reset with one root synchronizer (section 7)    specified, not yet in a layout
-   Front-end height for 64% utilization            front end laid out at 110.160 x 228.960 um,
-                                                   the top not yet laid out around it
-   Partition port budgets                          their one revision after the first flat
-                                                   timing, in progress
-   Mutants at the top                              23 of 30 caught, 26 needed
-   Partitions' ``rst_n`` pins at the top           5 unconstrained endpoints, and flat timing
-                                                   fails there by 228 ps at SS under the
-                                                   earlier reset scheme
+   Mutants at the top                              23 of 30 caught over all modules, 26 needed;
+                                                   16 of 20 in control logic, 14 needed
    SRAM timing and power                           from the fakeram views, estimates
-   Views of one consistent build                   not yet made, because the partitions were
-                                                   laid out again after the top's layout of
-                                                   run P5
+   Reset assertion through clear pins              paths not timed (design review, row C5)
    ==============================================  ==============================================
 
 The design as a whole is not signed off. The engine and the front end
-passed their sign-off in run P5. The top passed every check of its
-sign-off but the mutant bar and the five unconstrained endpoints.
+passed their sign-off in run P6, and its release bars. The top passed
+every check of its sign-off but the mutant bar.

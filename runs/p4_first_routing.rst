@@ -21,13 +21,13 @@ corner for hold, with 5% OCV and the sign-off uncertainties (21 ps setup,
 
 .. table:: Worst slack by stage, last pass (setup / hold, ps)
 
-   ============  ==========  ============  ==============  ==============  ==============
-   Level         Placement   Clock tree    Global route    Detailed route  Final
-   ============  ==========  ============  ==============  ==============  ==============
-   psa_engine    +21.5 / --  +19.2 / +10.0 +18.3 / +10.5   -2.4 / +10.9    +20.6 / +11.6
-   psa_frontend  +28.8 / --  +17.3 / +10.1 +14.7 / +10.3   +13.9 / +10.3   +13.9 / +10.3
-   psa_locator   +20.3 / --  -16.7 / +10.0 -64.2 / +10.0   -27.8 / +2.7    +5.1 / +10.3
-   ============  ==========  ============  ==============  ==============  ==============
+   ============  ==========  =============  ==============  ==============  ==============
+   Level         Placement   Clock tree     Global route    Detailed route  Final
+   ============  ==========  =============  ==============  ==============  ==============
+   psa_engine    +21.5 / --  +19.2 / +10.0  +18.3 / +10.5   -2.4 / +10.9    +20.6 / +11.6
+   psa_frontend  +28.8 / --  +17.3 / +10.1  +14.7 / +10.3   +13.9 / +10.3   +13.9 / +10.3
+   psa_locator   +20.3 / --  -16.7 / +10.0  -64.2 / +10.0   -27.8 / +2.7    +5.1 / +10.3
+   ============  ==========  =============  ==============  ==============  ==============
 
 Every level ended with no violation of the router's checker. The global
 route figure is after repair on the routes. The final stage repairs only a

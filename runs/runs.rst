@@ -16,25 +16,28 @@ reaches global and detailed routing.
 
 .. table:: Runs
 
-   ====  ==========  ============  ===========  =========  ==========  ====  ========  =====  ============  ===================
-   Run   Commit      Level         Stage        WNS (ps)   TNS (ns)    Hold  Overflow  DRC    Util (%)      Cell area (um2)
-   ====  ==========  ============  ===========  =========  ==========  ====  ========  =====  ============  ===================
-   P1    7b1a107     psa_engine    placement    -19.5      -48.4       --    --        --     62.1          6,209
-   P1    7b1a107     psa_frontend  placement    -86.4      -24.4       --    --        --     59.4          4,677
-   P1    7b1a107     psa_locator   placement    -238.3     -5.0        --    --        --     81.5          --
-   P2    fc33ef3     psa_engine    placement    +13.8      0           --    --        --     62            32,745 with macros
-   P2    fc33ef3     psa_frontend  placement    +15.0      0           --    --        --     60            16,102 with macros
-   P2    fc33ef3     psa_locator   placement    -56.3      -0.089      --    --        --     84            --
-   P3    968e6d4     psa_engine    placement    +17.6      0           --    --        --     62            32,739 with macros
-   P3    968e6d4     psa_frontend  placement    +28.0      0           --    --        --     60            --
-   P3    968e6d4     psa_locator   placement    -48.5      -0.089      --    --        --     84            --
-   P4    77a6fca     psa_engine    routed       +20.6      0           +11.6 0         0      63            33,151 with macros
-   P4    77a6fca     psa_frontend  routed       +13.9      0           +10.3 0         0      61            16,198 with macros
-   P4    77a6fca     psa_locator   routed       +5.1       0           +10.3 0         0      84            --
-   P5    d093fcc     psa_engine    sign-off     +9.4       0           +10.0 0         0      62.9          7,370
-   P5    d093fcc     psa_frontend  sign-off     +18.3      0           +10.2 0         0      60.5          4,820
-   P5    d093fcc     psa_locator   sign-off     +3.1       0           +9.3  0         0      83.9          3,526
-   ====  ==========  ============  ===========  =========  ==========  ====  ========  =====  ============  ===================
+   ====  ==========  ============  ===========  =========  ==========  =====  ========  =====  ============  ===================
+   Run   Commit      Level         Stage        WNS (ps)   TNS (ns)    Hold   Overflow  DRC    Util (%)      Cell area (um2)
+   ====  ==========  ============  ===========  =========  ==========  =====  ========  =====  ============  ===================
+   P1    7b1a107     psa_engine    placement    -19.5      -48.4       --     --        --     62.1          6,209
+   P1    7b1a107     psa_frontend  placement    -86.4      -24.4       --     --        --     59.4          4,677
+   P1    7b1a107     psa_locator   placement    -238.3     -5.0        --     --        --     81.5          --
+   P2    fc33ef3     psa_engine    placement    +13.8      0           --     --        --     62            32,745 with macros
+   P2    fc33ef3     psa_frontend  placement    +15.0      0           --     --        --     60            16,102 with macros
+   P2    fc33ef3     psa_locator   placement    -56.3      -0.089      --     --        --     84            --
+   P3    968e6d4     psa_engine    placement    +17.6      0           --     --        --     62            32,739 with macros
+   P3    968e6d4     psa_frontend  placement    +28.0      0           --     --        --     60            --
+   P3    968e6d4     psa_locator   placement    -48.5      -0.089      --     --        --     84            --
+   P4    77a6fca     psa_engine    routed       +20.6      0           +11.6  0         0      63            33,151 with macros
+   P4    77a6fca     psa_frontend  routed       +13.9      0           +10.3  0         0      61            16,198 with macros
+   P4    77a6fca     psa_locator   routed       +5.1       0           +10.3  0         0      84            --
+   P5    d093fcc     psa_engine    sign-off     +9.4       0           +10.0  0         0      62.9          7,370
+   P5    d093fcc     psa_frontend  sign-off     +18.3      0           +10.2  0         0      60.5          4,820
+   P5    d093fcc     psa_locator   sign-off     +3.1       0           +9.3   0         0      83.9          3,526
+   P6    0d33c10     psa_engine    sign-off     +18.5      0           +10.2  0         0      62.8          7,281
+   P6    0d33c10     psa_frontend  sign-off     +27.1      0           +10.6  0         0      64.3          4,843
+   P6    0d33c10     psa_locator   sign-off     +5.1       0           +9.7   0         0      83.3          3,547
+   ====  ==========  ============  ===========  =========  ==========  =====  ========  =====  ============  ===================
 
 WNS is for the ``clk`` path group up to run P3. From run P4 on, slack is
 the worst over every group, setup at SS and hold at FF. Run P4 gives the
@@ -42,6 +45,8 @@ router's own figures, run P5 sign-off's, on its own extraction. Overflow
 counts gcell edges short of real tracks at global route; the edges over
 the adjusted capacity are in the run records. Cell area from run P5 on is
 sign-off's, without macros, fillers and taps. The records of runs P1 to P5
-give the other groups and the worst paths. Run P3 was reverted, because
+give the other groups and the worst paths. Run P6 is the whole sign-off
+of every level from a clean checkout, after the root reset, the revised
+budgets and the front end's new outline (``runs/p6_closure.rst``). Run P3 was reverted, because
 the floorplan check reported a broken front-end chain, which run P4 traced
 to a fault of the check itself.
