@@ -12,7 +12,10 @@ PSA interaction locator: design review table
 The plan was reviewed before design work by reviewers who had no part in it,
 each working concrete cases through it. Every finding below was fixed in the
 plan. The table gives the failing case, its severity, the fix, and the test
-or run that covers it.
+or run that covers it. Every bench run, check and fault named in the
+tables of this document was run in run P6, the whole sign-off from a clean
+checkout of commit 0d33c10: the bench runs and checks passed, and each
+planted fault failed its named bench run.
 
 .. list-table:: Findings of the plan review
    :header-rows: 1

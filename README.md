@@ -121,11 +121,13 @@ logic, for the cause given above).
 The test command is `make test` (model tests, unit tests and the bench
 sign-off of every level). `make synth`, `make layout`, `make early`,
 `make equiv`, `make equiv-final`, `make test-mutants` and the own checks
-(`make scan-shift fourstate latency slvt-share layout-results`) run the
-other steps that CI runs (`.ci/run`). `make layout` takes every level from
-RTL to GDS, and `make signoff` then runs the whole sign-off of every level
-and the project's own checks, among them the flat timing, the summed IR
-drop and the port skew across the levels. `make cases` regenerates the test
+(`make scan-shift fourstate bench-fourstate latency slvt-share
+layout-results views`) run the other steps that CI runs (`.ci/run`).
+`make layout` takes every level from RTL to GDS, and `make signoff` then
+runs the whole sign-off of the two partitions side by side and of the top
+after them, and the project's own checks, among them the flat timing, the
+summed IR drop, the port skew across the levels and the hand-off views
+(`make views`, into `build/views/`). `make cases` regenerates the test
 cases from the reference model.
 
 The flow needs the synthesis, place-and-route, simulation and equivalence
