@@ -12,10 +12,13 @@ PSA interaction locator: design review table
 The plan was reviewed before design work by reviewers who had no part in it,
 each working concrete cases through it. Every finding below was fixed in the
 plan. The table gives the failing case, its severity, the fix, and the test
-or run that covers it. Every bench run, check and fault named in the
-tables of this document was run in run P6, the whole sign-off from a clean
-checkout of commit 0d33c10: the bench runs and checks passed, and each
-planted fault failed its named bench run.
+or run that covers it. Run P6, the whole sign-off from a clean checkout of
+commit 0d33c10, ran every run of the top's bench, every sign-off check and
+own check, and every planted fault named in these tables: the runs and
+checks passed, and each fault failed its named bench run. The top's unit
+bench runs in CI and passed on the same RTL. The syntheses at 16, 24 and
+32 lanes (R7) and the review simulations of section 4 are earlier runs
+and were not repeated.
 
 .. list-table:: Findings of the plan review
    :header-rows: 1
