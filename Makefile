@@ -34,6 +34,7 @@ include tools/checks.mk
 include checks/checks.mk
 include tools/flat.mk
 include checks/irskew.mk
+include checks/fill_toggle.mk
 
 # ----------------------------------------------------------------------------
 # Everything

@@ -410,6 +410,22 @@ def transient_shape(amplitude, rise, u):
     return -magnitude if amplitude < 0 else magnitude
 
 
+# The ripple has no physical meaning. It sets every bit of every neighbour
+# sample to both values across points, also where the transient is 0, so a
+# stuck bit of the fill data reaches the scores. It holds its value at the
+# start before the pulse, so that an event aligned at t0 = 0 still matches
+# its basis exactly.
+def ripple(x, y, z, crystal_type, segment, i, u):
+    step = max(u, 0)
+    return ((5 * x + 7 * y + 11 * z + 13 * segment + 3 * crystal_type + 9 * i + 21 * step) % 16) - 8
+
+
+def neighbour_shape(x, y, z, crystal_type, segment, i, u):
+    amplitude = neighbour_amplitude(x, y, z, crystal_type, segment, i)
+    rise = rise_time(x, y, z, crystal_type)
+    return transient_shape(amplitude, rise, u) + ripple(x, y, z, crystal_type, segment, i, u)
+
+
 def basis_trace(x, y, z, crystal_type, segment, i):
     ring = segment // 6
     if (i == 3 and ring == 0) or (i == 4 and ring == 5):
@@ -417,8 +433,8 @@ def basis_trace(x, y, z, crystal_type, segment, i):
     rise = rise_time(x, y, z, crystal_type)
     if i in (0, 5):
         return [settle_shape(256, rise, j - REFERENCE_SAMPLE) for j in range(TRACE_LENGTH)]
-    amplitude = neighbour_amplitude(x, y, z, crystal_type, segment, i)
-    return [transient_shape(amplitude, rise, j - REFERENCE_SAMPLE) for j in range(TRACE_LENGTH)]
+    return [neighbour_shape(x, y, z, crystal_type, segment, i, j - REFERENCE_SAMPLE)
+            for j in range(TRACE_LENGTH)]
 
 
 def basis_samples(x, y, z, crystal_type, segment):
@@ -442,9 +458,9 @@ def coarse_count(crystal_type, segment):
 
 
 def coarse_coordinates(crystal_type, segment, k):
-    x = 3 * (1 + k % 4) + 12 * (segment % 2)
-    y = 3 * (1 + (k // 4) % 4) + 12 * ((segment // 2) % 2)
-    z = 3 * (1 + k // 16) + 4 * (segment // 6)
+    x = 3 * (1 + k % 4) + 12 * (segment % 3)
+    y = 3 * (1 + (k // 4) % 4) + 12 * ((segment // 3) % 3)
+    z = 3 * (1 + k // 12) + 12 * ((segment // 6) % 3)
     valid = (7 * k + segment + crystal_type) % 17 != 5
     return x, y, z, valid
 

@@ -88,6 +88,10 @@ module psa_tb_basis
   int lone_beats [0:3];
   int drop_count [0:3];
 
+  // Words of the accepted beats, as each engine's bank and macro takes them
+  logic [127:0] seen_zero[0:3][0:1][0:BANK_MACROS-1];
+  logic [127:0] seen_one [0:3][0:1][0:BANK_MACROS-1];
+
   // --------------------------------------------------------------------------
   // Queues and channels
   // --------------------------------------------------------------------------
@@ -179,6 +183,10 @@ module psa_tb_basis
       channel_data[e]  = '0;
       channel_last[e]  = 1'b0;
       for (int b = 0; b < 2; b++) begin
+        for (int m = 0; m < BANK_MACROS; m++) begin
+          seen_zero[e][b][m] = '0;
+          seen_one[e][b][m]  = '0;
+        end
         last_request[e][b] = '0;
         last_epoch[e][b]   = 0;
         seen_request[e][b] = 1'b0;
@@ -527,9 +535,14 @@ module psa_tb_basis
           drop_count[e]++;
         end
       end else if (send) begin
+        logic [FILL_WIDTH-1:0] beat;
+
+        beat = beat_data(fill_request[e], fill_position[e]);
         channel_valid[e] <= 1'b1;
-        channel_data[e]  <= beat_data(fill_request[e], fill_position[e]);
+        channel_data[e]  <= beat;
         channel_last[e]  <= fill_position[e] == fill_length[e] - 1;
+        if (fill_epoch[e] == epoch && rst_n)
+          note_accepted(e, field_bank(fill_request[e]), fill_position[e] % 2, beat);
 
         if (fill_epoch[e] != epoch && counted) begin
           drop_count[e]++;
@@ -568,6 +581,35 @@ module psa_tb_basis
       end
     end
   endtask
+
+  // Beat b of a fill goes to macros 4 * (b mod 2) to 4 * (b mod 2) + 3
+  task automatic note_accepted(int engine, int bank, int half, logic [FILL_WIDTH-1:0] beat);
+    int macro;
+
+    for (int w = 0; w < 4; w++) begin
+      macro = 4 * half + w;
+      seen_zero[engine][bank][macro] |= ~beat[128 * w +: 128];
+      seen_one[engine][bank][macro]  |= beat[128 * w +: 128];
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fill data toggle
+  // --------------------------------------------------------------------------
+
+  // The bits of every macro of every bank seen at 0 and at 1 in the beats
+  // that the engines accepted, for checks/fill_toggle.py to merge over runs
+  final begin
+    for (int e = 0; e < 4; e++)
+      for (int b = 0; b < 2; b++)
+        for (int m = 0; m < BANK_MACROS; m++)
+          $display("FILL_TOGGLE engine %0d bank %0d macro %0d zero %032h one %032h",
+                   e, b, m, seen_zero[e][b][m], seen_one[e][b][m]);
+  end
+
+  // --------------------------------------------------------------------------
+  // Stray fill
+  // --------------------------------------------------------------------------
 
   // The stray fill repeats the tag of the fill just ended, whose request is
   // no longer outstanding, so the engine must drop every beat.

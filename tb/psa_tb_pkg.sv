@@ -46,15 +46,15 @@ package psa_tb_pkg;
   endfunction
 
   function automatic int coarse_x(int k, int segment);
-    return 3 * (1 + k % 4) + 12 * (segment % 2);
+    return 3 * (1 + k % 4) + 12 * (segment % 3);
   endfunction
 
   function automatic int coarse_y(int k, int segment);
-    return 3 * (1 + (k / 4) % 4) + 12 * ((segment / 2) % 2);
+    return 3 * (1 + (k / 4) % 4) + 12 * ((segment / 3) % 3);
   endfunction
 
   function automatic int coarse_z(int k, int segment);
-    return 3 * (1 + k / 16) + 4 * (segment / 6);
+    return 3 * (1 + k / 12) + 12 * ((segment / 6) % 3);
   endfunction
 
   function automatic bit coarse_valid(int k, int segment, int crystal_type);
@@ -80,6 +80,16 @@ package psa_tb_pkg;
   // --------------------------------------------------------------------------
   // Basis samples
   // --------------------------------------------------------------------------
+
+  // Constant before the pulse starts
+  function automatic int ripple(int x, int y, int z, int crystal_type,
+                                int segment, int trace, int u);
+    int step;
+
+    step = u < 0 ? 0 : u;
+    return ((5 * x + 7 * y + 11 * z + 13 * segment + 3 * crystal_type + 9 * trace
+             + 21 * step) % 16) - 8;
+  endfunction
 
   // Trace 0 is the segment, 1 to 4 the neighbours n0 to n3, 5 the core.
   function automatic int basis_sample(int x, int y, int z, int crystal_type,
@@ -117,7 +127,8 @@ package psa_tb_pkg;
 
     magnitude = amplitude < 0 ? -amplitude : amplitude;
     magnitude = (magnitude * v) / rise;
-    return amplitude < 0 ? -magnitude : magnitude;
+    return (amplitude < 0 ? -magnitude : magnitude)
+           + ripple(x, y, z, crystal_type, segment, trace, u);
   endfunction
 
   // --------------------------------------------------------------------------

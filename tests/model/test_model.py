@@ -317,3 +317,56 @@ def test_case_file_count_is_checked(tmp_path):
     broken.write_text("00000000000000000000000000000002\n" + "0" * 32 + "\n")
     with pytest.raises(ValueError):
         model.read_hex(str(broken))
+
+
+# ----------------------------------------------------------------------------
+# Fill data coverage
+# ----------------------------------------------------------------------------
+
+def winning_point(search, weights):
+    coarse_beats = model.fill_beats(model.PulseBasis().coarse_points(search.crystal_type, search.segment), 0, 0, 0)
+    coarse, _ = model.search_phase(search.samples, model.bank_points(coarse_beats), weights)
+    fine = model.PulseBasis().fine_points(search.crystal_type, search.segment, (coarse.x, coarse.y, coarse.z))
+    fine, _ = model.search_phase(search.samples, model.bank_points(model.fill_beats(fine, 0, 0, 0)), weights)
+    return fine
+
+
+def reached_values(search, weights, point):
+    """(macro, bit, value) of a bank word that the result of the search shows.
+
+    A stuck bit changes the result whenever it changes the score of the
+    winning point, or its coordinates.
+    """
+    reached = set()
+    for n in range(model.SEARCH_SAMPLES):
+        if weights[n] == 0:
+            continue
+        stored = point.samples[n] & 0x3FF
+        square = model.sat12(search.samples[n] - point.samples[n]) ** 2
+        for k in range(model.BASIS_WIDTH):
+            flipped = model.to_signed(stored ^ (1 << k), model.BASIS_WIDTH)
+            if model.sat12(search.samples[n] - flipped) ** 2 != square:
+                reached.add(((n % 96) // 12, 10 * (n % 12) + k, (stored >> k) & 1))
+    for macro, value in ((1, point.x), (2, point.y), (3, point.z)):
+        for k in range(6):
+            reached.add((macro, 120 + k, (value >> k) & 1))
+    return reached
+
+
+def test_fill_bits_reach_results():
+    counts = {}
+    for name, make in cases.CASES.items():
+        config, events = make()
+        for event in events:
+            for search in model.prepare_searches(event, config):
+                if model.run_search(search, config.weights).status != model.STATUS_OK:
+                    continue
+                point = winning_point(search, config.weights)
+                for key in reached_values(search, config.weights, point):
+                    counts[key] = counts.get(key, 0) + 1
+
+    wanted = [(m, bit, value) for m in range(8) for bit in range(120) for value in (0, 1)]
+    wanted += [(m, bit, value) for m in (1, 2, 3) for bit in range(120, 126) for value in (0, 1)]
+    missing = [key for key in wanted if counts.get(key, 0) == 0]
+    assert not missing
+    assert min(counts[key] for key in wanted if key[1] < 120) >= 20
