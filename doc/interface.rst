@@ -295,3 +295,49 @@ as follows.
    register access and core reset              the access waits and is performed after the reset ends
    weight write during a phase                 takes effect at once; write weights only while idle
    ==========================================  ==============================================================
+
+9 Event-queue room
+==================
+
+The front end holds each complete event in its queue from the edge at which
+its beat 153 is accepted with ``event_last`` to the release of its words. A
+malformed event holds no words, because its words are released at once
+(specification, section 3). The words of a complete event are released as
+follows:
+
+* An event with searches is released in the cycle that follows the edge at
+  which the last beat of its last search is accepted on ``trace_*``.
+* An event without a hit segment is released when its preparation has found
+  no hit, but never before the cycle that follows the release of the event
+  ahead of it. The preparation time depends on the event and is not
+  specified.
+
+Events are therefore released in arrival order, at most one in a cycle.
+
+At every rising edge of ``clk`` the front end sets ``event_ready`` for the
+next cycle. Inside an event it is high. Between events it is high when at
+most 12 complete events (1,848 words) are held after the completion and the
+release of the cycle that ends at that edge, so that the 154 words of a new
+event are free. A completion and a release in the same cycle thus cancel.
+With the queue full, a release in the cycle that follows edge k sets
+``event_ready`` high at edge k+1, and the first beat of a new event can be
+accepted at edge k+2. The following table gives ``event_ready`` after the
+thirteenth event completes at edge k with 12 events held, for each cycle of
+the release of the oldest.
+
+.. table:: Completion of the thirteenth event
+
+   ======================================  ==========================================
+   Release of the oldest event             ``event_ready`` after edge k
+   ======================================  ==========================================
+   in the cycle that ends at edge k-1      high, 12 events held
+   or earlier
+   in the cycle that ends at edge k        high, 12 events held
+   in the cycle that ends at edge k+n,     low for n cycles, high from edge k+n
+   n of 1 or more
+   ======================================  ==========================================
+
+At the top the search transfer lies inside ``psa_locator``, so the cycle of a
+release is not fixed by the top's ports. It follows the dispatch of the
+searches to the engines (specification, section 5), and there only the order
+of the releases and the decision above hold.

@@ -319,7 +319,10 @@ ordered trace by trace (hit segment, ``n0``, ``n1``, ``n2``, ``n3``, core),
 carries the event's tag, crystal and crystal type, the segment, the hit
 segment's energy and the flags. ``trace_valid`` may fall between beats.
 ``FE_SEARCHES`` counts the searches sent. An event's queue words are
-released when the last beat of its last search has been accepted.
+released when the last beat of its last search has been accepted. An event
+without a hit segment is released when its preparation has found no hit, but
+not before the event ahead of it, so events are released in arrival order.
+The Interface specification, section 9, gives the cycles.
 
 5 Dispatch (top)
 ================

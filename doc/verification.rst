@@ -34,16 +34,19 @@ The coarse grid of segment ``s`` (ring ``s / 6``) for type ``t`` has
 ``N = 27 + ((5t + s) mod 24)`` points. Point ``k`` (0 to N-1) has the
 coordinates
 
-* ``x = 3 * (1 + k mod 4) + 12 * (s mod 2)``
-* ``y = 3 * (1 + (k / 4) mod 4) + 12 * ((s / 2) mod 2)``
-* ``z = 3 * (1 + k / 16) + 4 * (s / 6)``
+* ``x = 3 * (1 + k mod 4) + 12 * (s mod 3)``
+* ``y = 3 * (1 + (k / 4) mod 4) + 12 * ((s / 3) mod 3)``
+* ``z = 3 * (1 + k / 12) + 12 * ((s / 6) mod 3)``
 
-and is valid unless ``(7k + s + t) mod 17`` equals 5.
+and is valid unless ``(7k + s + t) mod 17`` equals 5. The grids reach 36 in
+x and y and 39 in z, so that every coordinate bit of the fill takes both
+values (section 3.9).
 
 The fine block around the centre ``(X, Y, Z)`` has 125 points. Point ``i``
 (0 to 124) lies at ``(X + i / 25 - 2, Y + (i / 5) mod 5 - 2, Z + i mod 5 - 2)``
 and is valid when all three coordinates lie within 0 to 39. Its coordinates
-are sent modulo 64.
+are sent modulo 64. A block around a coarse point at z = 39 has invalid
+points at z = 40 and 41.
 
 2.2 Basis samples
 -----------------
@@ -56,12 +59,23 @@ core) of 32 samples ``j``. With ``u = j - 8`` and the rise time
 * The segment and the core (``i`` of 0 and 5) have amplitude ``A = 256``
   and settle: 0 for ``u < 0``, ``floor(A * u / T)`` for ``0 <= u < T``, and
   ``A`` for ``u >= T``.
-* A neighbour has amplitude
-  ``A = ((x(i+1) + y(i+3) + z(2i+1) + s + 5t) mod 61) - 30`` and returns to
-  zero: with ``v = u`` for ``0 <= u < T``, ``v = 2T - u`` for
-  ``T <= u < 2T`` and ``v = 0`` otherwise, the sample is
-  ``sign(A) * floor(|A| * v / T)``.
+* A neighbour is the sum of a transient and a ripple. The transient has
+  amplitude ``A = ((x(i+1) + y(i+3) + z(2i+1) + s + 5t) mod 61) - 30`` and
+  returns to zero: with ``v = u`` for ``0 <= u < T``, ``v = 2T - u`` for
+  ``T <= u < 2T`` and ``v = 0`` otherwise, it is
+  ``sign(A) * floor(|A| * v / T)``. The ripple is
+  ``((5x + 7y + 11z + 13s + 3t + 9i + 21 * max(u, 0)) mod 16) - 8``, with
+  ``mod`` the non-negative remainder.
 * An absent neighbour (``n2`` in ring 0, ``n3`` in ring 5) has zero samples.
+
+The ripple has no physical meaning. Before the pulse starts the segment,
+the core and every transient are 0, and after it they hold few values, so
+without the ripple many bits of the fill data would never be 1. The ripple
+takes values from -8 to 7 at every sample and varies from point to point,
+and small negative values set every high bit, so every bit of a neighbour
+sample takes both values. It is constant before the pulse, because an event
+aligned at ``t0 = 0`` holds its first sample there, and such an event then
+still matches its basis exactly.
 
 Samples are 10-bit two's complement. A fill carries them in the order of
 section 6.3 of the specification.
@@ -303,30 +317,6 @@ until its window in the tables above has ended.
 * ``reg_rdata`` is stable while ``reg_ack`` is high after a read, and
   ``reg_ack`` never rises without a request.
 
-The room of the event queue is judged at every edge at which the ports
-decide it. Between events the queue holds whole events only, since a
-malformed event's words are released at once. ``event_ready`` must
-therefore be high while an event is in progress or fewer than 13 events are
-held, and low between events while 13 are held, because 13 events of 154
-words leave fewer than 154 of the 2,048 words free. The ports do not show
-when the front end releases an event's words, so the bench bounds the
-searches that have left from both sides. Searches leave one at a time in
-event and segment order, so a result proves that its search and all before
-it have left. A ``TOP_CREDITS`` read of c credits proves all but the last of
-the first 40 minus c, and an ``FE_LEVEL`` read between events gives the
-events held. From the other side, at most 40 searches start before a credit
-returns, and every credit needs a basis request taken since the reset. An
-event without a hit segment has no release time in the specification, so it
-counts as held for the upper bound and as released for the lower one. An
-edge is judged only where both bounds lie on the same side of 13.
-
-The cycle of a release is never seen. From the departure of an event's last
-search to the result or read that proves it, the bounds disagree and the
-edges are not judged, so a change that delays a release, or that ignores
-one in the room decode in the cycle in which it happens, can survive the
-bench. The ``malformed`` run narrows this with a part in which both bounds
-are exact (section 3.4).
-
 The following are not visible at the top's ports and are not checked by
 the bench: ``search_valid`` and ``search_credit`` between the top and each
 engine, the ``trace_valid`` and ``trace_ready`` handshake of the front end,
@@ -344,11 +334,111 @@ After the traffic has drained, the runs with searches read ``FE_EVENTS``,
 ``ENG_STATUS``, ``ENG_FILL_ERRORS`` and ``ENG_DROPPED`` (against the stray,
 stale and lone beats that the basis memory sent).
 
+3.3.1 Event-queue room
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench checks ``event_ready`` at every edge against the rule of the
+Interface specification, section 9. The link model gives every completion
+to its edge. The releases are not visible at the top's ports, so the bench
+keeps the number of events released between two bounds and judges every
+edge at which both bounds give the same answer. The lower bound counts the
+releases that are proven. A result proves that its search and all before it
+have left, a ``TOP_CREDITS`` read of c credits proves all but the last of
+the first 40 minus c, and an ``FE_LEVEL`` read between events gives the
+events held. The upper bound counts the releases that could have come. At
+most 40 searches start before a credit returns, every credit needs a basis
+request taken since the reset, events are released in arrival order and at
+most one a cycle, and no event is released in the cycle of its own
+completion. An event without a hit segment is therefore never released
+before the cycle after the release of the event ahead of it.
+
+At an edge that the bounds leave open, ``event_ready`` itself shows whether
+at most 12 or at least 13 events are held, and the bounds take that in. The
+count then stays exact through a full queue, and an edge at which the bounds
+cross fails the run. Each run prints the edges judged high, those judged low
+and those left to the port. The RTL gave the counts in the following table.
+
+.. table:: Edges of event_ready on the RTL
+
+   ======================  ===========  ==========  ========
+   Run                     Judged high  Judged low  Open
+   ======================  ===========  ==========  ========
+   ``workload``            21,498       0           12
+   ``fill_errors``         22,408       0           12
+   ``malformed``           198,493      1,300       10,398
+   the other nine          all          0           0
+   ======================  ===========  ==========  ========
+
+The open edges of ``workload`` and ``fill_errors`` are the completions of
+the thirteenth event after the reset, before the quiet time lets a result
+prove any release. Those of ``malformed`` lie in a full queue whose releases
+could come in any cycle, while the results are held and in the release
+trials once the requests are let through.
+
+At the top the cycle of a release follows the dispatch, so no port fixes it.
+The release trials at the end of the ``malformed`` run (section 3.4) find it
+in one trial and arm it in the model for the trials that repeat it. The
+model then knows that release to its cycle and judges every edge around it,
+the completion of the thirteenth event in the release's own cycle among
+them. This rests on the design repeating its timing from a core reset with
+the same inputs, which holds in simulation. The run fails unless completions
+one cycle before the armed release, in its cycle and one cycle after it
+were each judged, and unless a full queue was judged with an event without a
+hit held right behind a searching event.
+
+The check was seen to fail on copies of the RTL with the mutants of the
+front end's release applied by hand, as the following table gives. The
+other eleven runs passed on both copies.
+
+.. table:: Release mutants applied by hand
+
+   ==============================  ================================  =====================
+   Place                           Change                            ``malformed`` run
+   ==============================  ================================  =====================
+   ``psa_frontend_input``,         ``event_released`` stuck at 0 in  fails
+   ``room``                        ``complete && !event_released``
+   ``psa_frontend_control``,       ``!output_released`` inverted     passes
+   ``release_pending_q``
+   ==============================  ================================  =====================
+
+The first copy failed in the trial whose thirteenth event completes in the
+cycle of the armed release, with the following lines.
+
+.. code-block:: text
+
+   ERROR 130593099: event_ready low with no event in progress and at most 12 events held
+   release trials: 219 edges judged full with a blank event behind a searching one
+   release trials: armed release 41, completion one cycle before it 1, in its cycle 0, one after it 1
+   ERROR 138460844: release trials: a case around the release was never judged
+   BENCH FAIL
+
+The top's mutant run with the default draw, made with this check on the RTL,
+caught the room mutant (control draw, number 109) in the ``malformed`` run.
+It gave 23 of 30 over all modules and 17 of 20 in control logic, against 23
+and 16 before. The other survivors of the top were unchanged. The front
+end's mutant run gave 29 of 30 and 20 of 20 as before, with the second
+mutant below as its only survivor.
+
+The second mutant cannot be caught at the top's ports. It cuts short the
+flag that holds an event without a hit until the searching event ahead of it
+has been released. The flag is set when the last beat of that event's last
+search enters the front end's lanes. The dispatcher never stops a search
+once its header is taken, so that beat leaves within 11 cycles, and the next
+event is prepared only after it. The preparation of an event without a hit
+took at least 77 cycles in every run, as a probe of the front end showed, so
+the flag has always cleared before it is read, with or without the mutant.
+Only a ``trace_ready`` that falls inside a search, which the top never
+drives, would show it. The two room mutants of section 3.8 still fail with
+this check: ``room_kept`` stuck at 1 fails ``malformed`` when the full queue
+never holds the link off, and ``room_added`` inverted fails ``basic`` at its
+first completion (``event_ready low with no event in progress and at most
+1 events held``).
+
 3.4 Runs
 --------
 
 The sign-off runs are listed below, with the review findings that each one
-covers. Together they take about 8 s in Verilator.
+covers. Together they take about 10 s in Verilator.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -392,12 +482,14 @@ covers. Together they take about 8 s in Verilator.
      - A good event, a short event (100 beats), a long event (160 beats, last
        on beat 159) and a second good event. The bad ones carry new tags.
        Then the two level sweeps described below, 100 copies sent with
-       ``result_ready`` low until the queue holds the link off, and the
-       settled room after a core reset with the requests held off.
+       ``result_ready`` low until the queue holds the link off, the
+       settled room after a core reset with the requests held off, and the
+       release trials.
      - The two good results and no other, ``FE_DROPPED`` = 2,
        ``FE_EVENTS`` = 2. Then ``FE_LEVEL`` after every trial of the sweeps,
        ``FE_LEVEL`` = 2,002 in the full queue, ``event_ready`` against the
-       exact room, and every result and counter after each part.
+       exact room, ``event_ready`` around a release armed to its cycle, and
+       every result and counter after each part.
      -
    * - ``+test=registers``
      - Reads and writes of every register, writes to read-only and unmapped
@@ -520,7 +612,7 @@ after that, with the synchronizers in use again. A broadcast weight write
 raised inside this reset must then be performed, and every result and
 counter is checked as before.
 
-The ``malformed`` run ends with the queue's room settled. After a core reset
+The ``malformed`` run then settles the queue's room. After a core reset
 with every basis request held off, the front end can start 40 searches and
 no more, so its releases stop there. The link sends events up to one search
 past the credits and waits until ``TOP_CREDITS`` reads 0 and ``FE_LEVEL``
@@ -529,6 +621,21 @@ sends copies until the queue holds it off for 1,000 cycles, and
 ``event_ready`` is judged at every edge against the exact count, with the
 queue full at the end (``FE_LEVEL`` = 2,002). The requests are then let
 through, and every result and counter is checked.
+
+The ``malformed`` run ends with four release trials, each from a core reset
+with the requests held off and with no random idle, stall or ready drop. The
+link sends searching events up to one search past the 40 credits, so that
+the last of them is held at the head of the queue. A blank event follows,
+then searching events up to 12 held, the thirteenth and two more. The first
+trial lets the thirteenth complete at once, lets the requests through at a
+fixed edge after the reset, and takes the release of the head event from the
+edge at which ``event_ready`` rises. The other three repeat the stream and
+hold the thirteenth event's last beat until it completes one cycle before
+that release, in its cycle and one cycle after it, with the release armed in
+the room model (section 3.3.1). On the RTL the requests were let through at
+edge 8,388 after the reset and the release showed at edge 10,090, so
+``event_ready`` stayed high through the completion in the release's cycle.
+The last trial then drains, and every result and counter is checked.
 
 3.5 Throughput figure
 ---------------------
@@ -734,3 +841,115 @@ The top's survivors are the following. The additions caught none of them.
 The first seven make the all-modules bar of 26 out of reach at the top for
 this draw, whatever the tests do, unless the check's own proof settles them.
 Both partitions now meet both bars.
+
+3.9 Fill data coverage
+----------------------
+
+A fill beat reaches a bank as four 128-bit words. Beat ``b`` of point ``p``
+is written at row ``2p + b / 2``, word ``w`` into macro ``4 * (b mod 2) + w``
+(specification, section 7.2). Each macro bit therefore holds one sample bit
+of row ``2p`` and one of row ``2p + 1``, and the two rows pair the traces as
+segment and ``n2``, ``n0`` and ``n3``, ``n1`` and the core. A stuck bit on
+the fill channel, on a bank's write data or on its read path changes the
+score of every point whose sample holds the other value there, and so the
+result. The fields of the spare byte are read back from row ``2p`` only. The
+bits of a macro word are given in the following table.
+
+.. table:: Bits of a bank macro word
+
+   ==========  ===========  ==========================  ======================================================
+   Bits        Macros       Values in accepted beats    Path to a result
+   ==========  ===========  ==========================  ======================================================
+   119:0       all          both                        the score of the point
+   122:120     0 and 4      both (phase, sequence)      the tag check on the fill channel only; written into
+                                                        the macro and never read back
+   123         0 and 4      the bank's own number       the tag check on the fill channel only
+   125:120     1, 2 and 3   both in row ``2p``          the coordinates of the result and the fine centre
+   120         5            both in row ``2p``          the valid flag, so ``NO_POINT`` or another winner
+   others      all          0                           none
+   ==========  ===========  ==========================  ======================================================
+
+The specification calls no fill bit ignored, but it fixes bits 127:124 of
+the first word and every spare bit outside its table at 0, which also holds
+bits 125:120 of macros 1 to 3 and bit 120 of macro 5 at 0 in row
+``2p + 1``. Those bits cannot take both values in a legal fill, and the
+engine reads none of them. The tag is checked before the bank, so a stuck
+tag bit in the macros' write data shows in no result.
+
+Each run prints at its end, for every engine, bank and macro, the bits seen
+at 0 and at 1 in the beats that the engines accepted, that is the beats of
+a fill for the current request sent while ``rst_n`` is high::
+
+   FILL_TOGGLE engine 0 bank 0 macro 5 zero ffff...ffff one 00ff...ffff
+
+``make fill-toggle`` merges these lines over the logs of every run that the
+design file lists, in ``build/psa_locator/signoff/bench`` unless
+``FILL_TOGGLE_RUNS`` names another folder. The share counts the bits that
+may take both values: 123 in macros 0 and 4, 126 in macros 1 to 3, 121 in
+macro 5 and 120 in macros 6 and 7, so 985 a bank and 7,880 in all. The
+check fails below 100% for any engine, bank and macro, naming them and the
+bits never seen at a value, and it fails on a missing log, on an unparsed or
+missing line, and on a fixed bit seen at the other value. ``make signoff``
+runs it among the project's own checks. ``make fill-toggle-bad`` runs it on
+copies of the logs with engine 0's bank 0 macro 5 never at 1 and the
+``registers`` log removed, and passes only if the check fails on both.
+
+The check failed on the bench logs of the pulse model before the ripple and
+the wider grids (commit 1d3004c), made with this bench in its own build
+folder. The share was the same in every engine and bank, as follows.
+
+.. table:: Fill data toggle, all twelve runs
+
+   ======  ==========  ==========
+   Macro   Old model   New model
+   ======  ==========  ==========
+   0       26.8%       100%
+   1       99.2%       100%
+   2       67.5%       100%
+   3       59.5%       100%
+   4       100%        100%
+   5       33.9%       100%
+   6       91.7%       100%
+   7       100%        100%
+   All     72.28%      100%
+   ======  ==========  ==========
+
+Some lines of the failing output of the old model::
+
+   fill data toggle over 12 runs: 5696 of 7880 bits, 72.28%
+   FAIL engine 0 bank 0 macro 1: 99.2%, bits never 1: 125
+   FAIL engine 0 bank 0 macro 5: 33.9%, bits never 1: 40, 41, 42, 43, 44, 45, 46, 47 and 72 more
+   FAIL engine 0 bank 0 macro 6: 91.7%, bits never 1: 0, 1, 2, 3, 4, 5, 6, 7 and 2 more
+   fill-toggle: FAIL
+
+A bit that toggles in the banks must also reach a compared result at both
+values. The model's test ``test_fill_bits_reach_results`` takes the winning
+point of every search of the cases with status ``OK`` and counts, for each
+macro bit and value, the searches whose result a bit stuck at the other
+value would change, because the winner's score or coordinates change. Every
+sample bit of every macro reaches a result at both values in at least 23 of
+the 83 such searches, bit 77 of macro 5 (fill bit 205 of beats 1 and 3) at 1
+in 43, and coordinate bit 5, which only points at 32 and more set, in 6 to
+10. With the old model 270 of the 1,920 sample bit values and bit 5 of every
+coordinate reached no result. The ``twohit`` events were made for this:
+they match their basis exactly (t0 fraction 0, no noise, equal energies of
+a power of two and equal rise times), so their results lie at coordinates
+of 32 and more. A valid flag stuck at 1 changes 6 results of the cases
+(``basic``, ``twohit``, ``weights`` and three of ``workload``), where an
+invalid coarse point would win, the last ``twohit`` event being placed on
+one.
+
+Which search is served by which engine and bank depends on the timing of
+the run, so that every bit value reaches a result in every bank is not
+proven. The toggle check shows that every bank receives every bit value,
+and the model shows that each sample bit value reaches a result in at least
+23 searches. In ``fill_errors`` and after the resets of ``core_reset`` some
+accepted beats belong to fills that end in ``FILL_ERROR`` or whose results
+are not compared, and they count in the toggle figure as well. With the
+new model the twelve runs took 11.7 s in the simulator, against 7.6 s
+before, of which about 1 s is the ripple in the basis-memory model.
+
+A mutant run of the engine with the default draw (bench, design and
+mutants only) caught the survivor of section 3.8 on fill bit 205 of bank 0,
+macro 5, in the ``basic`` run. The engine then caught 28 of 30 mutants over
+all modules and 17 of 20 in control logic. The top was not run.

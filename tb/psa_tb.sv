@@ -203,6 +203,7 @@ module psa_tb;
   endtask
 
   task automatic finish_run();
+    room_report();
     if (error_total() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -470,98 +471,159 @@ module psa_tb;
   // Event-queue room
   // ==========================================================================
 
-  // Between events the queue holds whole events only, since a malformed
-  // event's words are released at once. event_ready must then be high while
-  // fewer than QUEUE_EVENTS events are held and low while QUEUE_EVENTS are.
-  // The ports do not show when an event's last search leaves, so the bench
-  // bounds the searches gone from both sides and judges every edge at which
-  // the bounds agree.
+  // event_ready is decided at every edge from the complete events still held
+  // after that cycle's completion and release, and is high between events
+  // while at most ROOM_EVENTS are held (interface, event-queue room). Events
+  // are released in arrival order, at most one a cycle. The ports show the
+  // completions but not the releases, so the bench keeps the releases done
+  // between two bounds and judges every edge at which both give the same
+  // answer. At an edge that they leave open, event_ready tells whether a
+  // release came, and the bounds take that in.
   //
-  // Searches leave one at a time, in event order and segment order. A result
-  // proves that its search and all before it have left. A TOP_CREDITS read
-  // of c credits proves all but the last of the first SEARCH_CREDITS - c, and
-  // an FE_LEVEL read between events gives the events held. At most
-  // SEARCH_CREDITS searches start before a credit returns, and every credit
-  // needs a basis request taken since the reset. An event without a hit
-  // segment has no release time in the specification, so it counts as held
-  // for the upper bound and as released for the lower one.
+  // Lower bound: a result proves that its search and every search before it
+  // have left, a TOP_CREDITS read of c credits proves all but the last of the
+  // first SEARCH_CREDITS - c, an FE_LEVEL read between events gives the
+  // events held, and an armed release (below) is known to its cycle. Upper
+  // bound: at most SEARCH_CREDITS searches start before a credit returns,
+  // every credit needs a basis request taken since the reset, an event is not
+  // released in the cycle in which it completes, and an armed release does
+  // not come before its cycle.
   localparam int QUEUE_EVENTS   = QUEUE_WORDS / EVENT_BEATS;
+  localparam int ROOM_EVENTS    = QUEUE_EVENTS - 1;
   localparam int SEARCH_CREDITS = ENGINES * QUEUE_ENTRIES;
-  localparam int HIT_LIMIT      = 1024;
+  localparam int EVENT_LIMIT    = 1024;
 
   bit          room_in_event;
   bit          room_discard;
   int          room_beat;
   logic [15:0] room_tag;
   int          room_events;
-  int          room_blank;
-  int          room_hits;
-  logic [15:0] hit_tag  [0:HIT_LIMIT-1];
-  int          hit_last [0:HIT_LIMIT-1];
+  logic [15:0] event_tag   [0:EVENT_LIMIT-1];
+  int          event_first [0:EVENT_LIMIT-1];
+  int          event_end   [0:EVENT_LIMIT-1];
   int          room_searches;
   int          gone_least;
+  int          proof_scan;
   int          released_least;
   int          released_most;
   int          held_most;
   int          held_least;
+  int          completion_edge;
+  bit          full_before;
+  int          arm_order;
+  int          arm_edge;
+  int          full_release_order;
+  int          full_release_edge;
+
   int          room_high_checks;
   int          room_low_checks;
+  int          room_open_edges;
+  int          full_releases;
+  int          blank_behind_checks;
+  int          armed_early;
+  int          armed_same;
+  int          armed_late;
   int          ready_edges;
   bit          results_barred;
   logic [2:0]  outputs_at_fall;
 
   task automatic room_clear();
-    room_in_event  = 1'b0;
-    room_discard   = 1'b0;
-    room_beat      = 0;
-    room_tag       = '0;
-    room_events    = 0;
-    room_blank     = 0;
-    room_hits      = 0;
-    room_searches  = 0;
-    gone_least     = 0;
-    released_least = 0;
-    released_most  = 0;
-    requests_taken = 0;
-    held_most      = 0;
-    held_least     = 0;
+    room_in_event   = 1'b0;
+    room_discard    = 1'b0;
+    room_beat       = 0;
+    room_tag        = '0;
+    room_events     = 0;
+    room_searches   = 0;
+    gone_least      = 0;
+    proof_scan      = 0;
+    released_least  = 0;
+    released_most   = 0;
+    requests_taken  = 0;
+    held_most       = 0;
+    held_least      = 0;
+    completion_edge = -1;
+    full_before     = 1'b0;
+    arm_order       = 0;
+    arm_edge        = 0;
   endtask
 
   initial begin
     room_clear();
-    room_high_checks = 0;
-    room_low_checks  = 0;
-    ready_edges      = 0;
-    results_barred   = 1'b0;
+    room_high_checks    = 0;
+    room_low_checks     = 0;
+    room_open_edges     = 0;
+    full_releases       = 0;
+    full_release_order  = 0;
+    full_release_edge   = 0;
+    blank_behind_checks = 0;
+    armed_early         = 0;
+    armed_same          = 0;
+    armed_late          = 0;
+    ready_edges         = 0;
+    results_barred      = 1'b0;
   end
 
-  task automatic room_bounds();
-    while (released_least < room_hits && hit_last[released_least] <= gone_least)
-      released_least++;
-    while (released_most < room_hits && hit_last[released_most] <= SEARCH_CREDITS + requests_taken)
-      released_most++;
-    held_most  = room_events - released_least;
-    held_least = room_events - room_blank - released_most;
+  task automatic room_report();
+    $display("event_ready: %0d edges judged high, %0d low, %0d left to the port, %0d releases seen at the full queue",
+             room_high_checks, room_low_checks, room_open_edges, full_releases);
   endtask
 
-  task automatic room_complete(logic [15:0] tag);
+  // The given release, counted from 1 after the reset, shows first at the
+  // given edge after the rise of rst_n.
+  task automatic room_arm(int order, int edge_index);
+    arm_order = order;
+    arm_edge  = edge_index;
+  endtask
+
+  function automatic bit event_blank(int index);
+    return event_end[index] == event_first[index];
+  endfunction
+
+  task automatic room_held();
+    while (proof_scan < room_events && event_end[proof_scan] <= gone_least) begin
+      if (!event_blank(proof_scan) && released_least < proof_scan + 1)
+        released_least = proof_scan + 1;
+      proof_scan++;
+    end
+    held_most  = room_events - released_least;
+    held_least = room_events - released_most;
+  endtask
+
+  // Bounds on the releases that the decision at the previous edge counted
+  task automatic room_bounds(int edge_index);
+    int next;
+
+    next = released_most;
+    if (next < room_events - int'(completion_edge == edge_index - 1)
+        && (event_blank(next) || event_end[next] <= SEARCH_CREDITS + requests_taken))
+      released_most++;
+
+    if (arm_order > 0) begin
+      if (edge_index < arm_edge && released_most > arm_order - 1)
+        released_most = arm_order - 1;
+      if (edge_index >= arm_edge && released_least < arm_order)
+        released_least = arm_order;
+    end
+    room_held();
+  endtask
+
+  task automatic room_complete(logic [15:0] tag, int edge_index);
     int searches;
 
-    searches = u_results.search_count(tag);
-    room_events++;
-    if (searches == 0) begin
-      room_blank++;
-    end else if (room_hits < HIT_LIMIT) begin
-      room_searches       += searches;
-      hit_tag[room_hits]   = tag;
-      hit_last[room_hits]  = room_searches;
-      room_hits++;
-    end else begin
+    if (room_events >= EVENT_LIMIT) begin
       fail("the room model holds too many events");
+      return;
     end
+    searches = u_results.search_count(tag);
+    event_tag[room_events]   = tag;
+    event_first[room_events] = room_searches;
+    room_searches           += searches;
+    event_end[room_events]   = room_searches;
+    room_events++;
+    completion_edge = edge_index;
   endtask
 
-  task automatic room_beat_taken();
+  task automatic room_beat_taken(int edge_index);
     if (!room_in_event) begin
       room_tag     = event_data[15:0];
       room_beat    = 0;
@@ -570,7 +632,7 @@ module psa_tb;
     room_in_event = !event_last;
     if (event_last) begin
       if (!room_discard && room_beat == EVENT_BEATS - 1)
-        room_complete(room_tag);
+        room_complete(room_tag, edge_index);
     end else if (room_beat == EVENT_BEATS - 1) begin
       room_discard = 1'b1;
     end else if (!room_discard) begin
@@ -580,14 +642,12 @@ module psa_tb;
 
   task automatic room_result(logic [127:0] data);
     logic [15:0] tag;
-    int          first;
     int          gone;
 
     tag = data[RES_TAG_LSB +: 16];
-    for (int h = released_least; h < room_hits; h++) begin
-      if (hit_tag[h] == tag) begin
-        first = h == 0 ? 0 : hit_last[h - 1];
-        gone  = first + u_results.segment_rank(tag, data[RES_SEGMENT_LSB +: 6]) + 1;
+    for (int e = proof_scan; e < room_events; e++) begin
+      if (event_tag[e] == tag && !event_blank(e)) begin
+        gone = event_first[e] + u_results.segment_rank(tag, data[RES_SEGMENT_LSB +: 6]) + 1;
         if (gone > gone_least)
           gone_least = gone;
         return;
@@ -603,40 +663,94 @@ module psa_tb;
       sum += int'(credits[4 * e +: 4]);
     if (SEARCH_CREDITS - sum - 1 > gone_least)
       gone_least = SEARCH_CREDITS - sum - 1;
-    room_bounds();
+    room_held();
   endtask
 
-  // Applies only with every event of the reset searching, when the released
-  // events are the first ones.
+  // A read between events with no completion while it crossed
   task automatic room_level(logic [31:0] level);
     int held;
 
     held = int'(level) / EVENT_BEATS;
-    if (room_blank == 0 && int'(level) % EVENT_BEATS == 0 && held < room_events)
-      if (hit_last[room_events - held - 1] > gone_least)
-        gone_least = hit_last[room_events - held - 1];
-    room_bounds();
+    if (int'(level) % EVENT_BEATS == 0 && held <= room_events && released_least < room_events - held)
+      released_least = room_events - held;
+    room_held();
   endtask
 
   // Called at every clk edge after the reset windows have been worked out.
+  // The sample at edge k shows the decision of edge k-1.
   task automatic check_room();
-    room_bounds();
+    int  edge_index;
+    bit  judged;
+    bit  expected;
+    bit  mismatch;
+
+    edge_index = core_rise_edges;
     if (!rst_n && core_fall_edges == 1)
       falls_in_event += int'(room_in_event && core_live);
+
+    // An armed release holds only up to the next reset.
+    if (!rst_n)
+      arm_order = 0;
+
     if (core_live) begin
-      if (room_in_event || held_most < QUEUE_EVENTS) begin
+      room_bounds(edge_index);
+
+      judged   = 1'b1;
+      expected = 1'b1;
+      mismatch = 1'b0;
+      if (!room_in_event && held_least > ROOM_EVENTS)
+        expected = 1'b0;
+      else if (!room_in_event && held_most > ROOM_EVENTS)
+        judged = 1'b0;
+
+      if (!judged) begin
+        room_open_edges++;
+      end else if (expected) begin
         room_high_checks++;
-        if (event_ready !== 1'b1)
+        if (event_ready !== 1'b1) begin
           fail($sformatf("event_ready low with %0s and at most %0d events held",
                          room_in_event ? "an event in progress" : "no event in progress", held_most));
-      end else if (held_least >= QUEUE_EVENTS) begin
+          mismatch = 1'b1;
+        end
+      end else begin
         room_low_checks++;
-        if (event_ready !== 1'b0)
+        if (event_ready !== 1'b0) begin
           fail($sformatf("event_ready high between events with at least %0d events held", held_least));
+          mismatch = 1'b1;
+        end
+        if (held_most == held_least && released_least < room_events - 1
+            && !event_blank(released_least) && event_blank(released_least + 1))
+          blank_behind_checks++;
       end
 
+      // Cases around an armed release
+      if (judged && !mismatch && arm_order > 0 && completion_edge == edge_index - 1) begin
+        armed_early += int'(arm_edge == edge_index + 1);
+        armed_same  += int'(arm_edge == edge_index);
+        armed_late  += int'(arm_edge == edge_index - 1);
+      end
+
+      // What event_ready shows of the releases
+      if (!room_in_event && event_ready === 1'b1) begin
+        if (full_before) begin
+          full_releases++;
+          full_release_order = room_events - ROOM_EVENTS;
+          full_release_edge  = edge_index;
+        end
+        if (released_least < room_events - ROOM_EVENTS)
+          released_least = room_events - ROOM_EVENTS;
+      end
+      if (!room_in_event && event_ready === 1'b0 && released_most > room_events - QUEUE_EVENTS)
+        released_most = room_events - QUEUE_EVENTS;
+      if (released_least > released_most) begin
+        if (!mismatch)
+          fail($sformatf("event_ready shows %0d to %0d events released", released_least, released_most));
+        released_least = released_most;
+      end
+      full_before = !room_in_event && event_ready === 1'b0 && released_least == released_most;
+
       if (event_valid === 1'b1 && event_ready === 1'b1)
-        room_beat_taken();
+        room_beat_taken(edge_index);
       if (result_valid === 1'b1 && result_ready === 1'b1)
         room_result(result_data);
       if (basis_req_valid === 1'b1 && basis_req_ready === 1'b1)
@@ -1203,6 +1317,156 @@ module psa_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Release in the completion cycle
+  // --------------------------------------------------------------------------
+
+  localparam int FULL_WAIT     = 200;
+  localparam int RELEASE_WAIT  = 8000;
+  localparam int TRIAL_TAIL    = 400;
+
+  int trial_hold_edge;
+  int trial_release_edge;
+  int trial_release_order;
+
+  // Waits to the given edge after the rise of rst_n, and returns a quarter
+  // period after it, where nothing else moves.
+  task automatic to_edge(int edge_index);
+    do begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+    end while (core_rise_edges < edge_index);
+  endtask
+
+  // One trial of the stream that release_trials builds, from a core reset
+  // with the basis requests held. The first trial lets the thirteenth held
+  // event complete at once and finds the cycle in which the searching event
+  // at the head of the queue is released, from the edge at which event_ready
+  // rises. The others hold the thirteenth event's last beat until it
+  // completes the given number of cycles after that release, with the
+  // release armed in the room model at the cycle found.
+  task automatic release_trial(int first_held, int last_position, bit calibrate, int offset);
+    int offset_link;
+    int stuck;
+    int releases_before;
+
+    u_basis.hold = 1'b1;
+    @(posedge clk);
+    core_reset(CORE_RESET_MIN);
+    while (!core_live)
+      @(posedge clk);
+    #(clk_period / 4.0);
+
+    if (calibrate) begin
+      u_link.hold_at = -1;
+      stuck = 0;
+      while (stuck < FULL_WAIT && !u_link.finished()) begin
+        @(posedge clk);
+        stuck = event_valid === 1'b1 && event_ready === 1'b0 ? stuck + 1 : 0;
+      end
+      #(clk_period / 4.0);
+      if (held_least != QUEUE_EVENTS || held_most != QUEUE_EVENTS)
+        fail($sformatf("release trials: the room model holds %0d to %0d events with the link held off",
+                       held_least, held_most));
+      trial_hold_edge = core_rise_edges + 16;
+    end else begin
+      room_arm(trial_release_order, trial_release_edge);
+      offset_link        = u_link.edge_count - core_rise_edges;
+      u_link.hold_at     = last_position;
+      u_link.hold_until  = trial_release_edge - 2 + offset + offset_link;
+    end
+
+    releases_before = full_releases;
+    to_edge(trial_hold_edge);
+    u_basis.hold = 1'b0;
+
+    if (calibrate) begin
+      while (full_releases == releases_before && core_rise_edges < trial_hold_edge + RELEASE_WAIT)
+        @(posedge clk);
+      #(clk_period / 4.0);
+      trial_release_edge  = full_release_edge;
+      trial_release_order = full_release_order;
+      $display("release trials: requests let through at edge %0d, release %0d seen at edge %0d",
+               trial_hold_edge, full_release_order, full_release_edge);
+      if (full_releases == releases_before || full_release_order != first_held)
+        fail($sformatf("release trials: the full queue showed release %0d, expected %0d", full_release_order,
+                       first_held));
+    end else begin
+      to_edge(trial_release_edge + TRIAL_TAIL);
+    end
+    u_link.hold_at    = -1;
+    u_link.hold_until = 32'h7FFF_FFFF;
+  endtask
+
+  // The front end can start SEARCH_CREDITS searches before a request is
+  // taken. The stream sends searching events up to one search past them, so
+  // the last of those is held at the head of the queue, then a blank event,
+  // then searching events up to ROOM_EVENTS held and the thirteenth, and two
+  // more that the full queue holds off. The trials repeat the stream from a
+  // core reset, with no random idle, stall or ready drop, so the release
+  // falls in the same cycle each time. The thirteenth event then completes
+  // one cycle before the release, in its cycle and one cycle after it.
+  task automatic release_trials();
+    logic [15:0] tag;
+    int          searches;
+    int          events;
+    int          first_held;
+    int          last_position;
+
+    u_link.pause               = 1'b1;
+    u_link.idle_percent        = 0;
+    u_results.ready_percent    = 100;
+    u_basis.ready_drop_percent = 0;
+    u_basis.idle_percent       = 0;
+    u_results.retire();
+    u_link.clear_stream();
+
+    searches = 0;
+    events   = 0;
+    while (searches <= SEARCH_CREDITS) begin
+      tag = 16'h7000 + 16'(copies_sent);
+      copies_sent++;
+      u_link.append_copy(events % 2, tag, 1'b1, 0);
+      u_results.expect_copy(u_link.event_tag(events % 2), tag);
+      searches += u_results.search_count(tag);
+      events++;
+    end
+    first_held = events;
+
+    // Blank event behind the head
+    tag = 16'h7000 + 16'(copies_sent);
+    copies_sent++;
+    u_link.append_copy(0, tag, 1'b0, 0);
+    events++;
+
+    // Searching events, the thirteenth held among them
+    for (int k = 0; k < QUEUE_EVENTS; k++) begin
+      tag = 16'h7000 + 16'(copies_sent);
+      copies_sent++;
+      u_link.append_copy(k % 2, tag, 1'b1, 0);
+      u_results.expect_copy(u_link.event_tag(k % 2), tag);
+      events++;
+      if (k == QUEUE_EVENTS - 3)
+        last_position = u_link.stream_length - 1;
+    end
+
+    release_trial(first_held, last_position, 1'b1, 0);
+    for (int offset = -1; offset <= 1; offset++)
+      release_trial(first_held, last_position, 1'b0, offset);
+
+    $display("release trials: %0d edges judged full with a blank event behind a searching one", blank_behind_checks);
+    $display("release trials: armed release %0d, completion one cycle before it %0d, in its cycle %0d, one after it %0d",
+             trial_release_order, armed_early, armed_same, armed_late);
+    if (blank_behind_checks == 0 || armed_early == 0 || armed_same == 0 || armed_late == 0)
+      fail("release trials: a case around the release was never judged");
+
+    wait_results(search_budget(u_results.pending_count()));
+    check_counters(events, 0, 1'b1);
+    check_engine_errors(0);
+    for (int e = 0; e < 4; e++)
+      check_dropped(e);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Malformed events
   // --------------------------------------------------------------------------
 
@@ -1241,6 +1505,7 @@ module psa_tb;
     check_counters(events_queued, 2, 1'b1);
 
     settled_room();
+    release_trials();
   endtask
 
   // --------------------------------------------------------------------------

@@ -44,9 +44,12 @@ module psa_tb_link
   int idle_run;
 
   // Start after a core reset, and a stream position to wait at (-1 for none)
+  // until the edge count reaches hold_until
   int start_countdown;
   bit eager;
   int hold_at;
+  int hold_until;
+  int edge_count;
 
   initial begin
     event_valid      = 1'b0;
@@ -66,6 +69,8 @@ module psa_tb_link
     start_countdown  = 0;
     eager            = 1'b0;
     hold_at          = -1;
+    hold_until       = 32'h7FFF_FFFF;
+    edge_count       = 0;
   end
 
   task automatic load(string path);
@@ -202,6 +207,7 @@ module psa_tb_link
   // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
+    edge_count++;
     if (start_countdown > 0) begin
       start_countdown--;
       if (start_countdown == 0) begin
@@ -226,7 +232,7 @@ module psa_tb_link
     end
 
     if (!holding) begin
-      if (position == hold_at) begin
+      if (position == hold_at && edge_count < hold_until) begin
         event_valid <= 1'b0;
         event_last  <= 1'b0;
       end else if (position < stream_length && !pause && eager) begin
