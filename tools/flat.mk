@@ -124,3 +124,38 @@ flat-timing-bad:
 	 && grep -q "^func SS: setup slack -" $(FLAT_BAD)/check.log \
 	 && awk -F'\t' '$$1 == "clock" && $$2 == "clk" && $$3 == 643 { found = 1 } END { exit !found }' $(FLAT_BAD)/flat_func_SS.tsv \
 	 && echo "flat-timing-bad: the check failed as expected"
+
+# ----------------------------------------------------------------------------
+# Budget conformance
+# ----------------------------------------------------------------------------
+
+# Every partition pin of every instance, timed flat, against the budget of
+# the partition's sign-off configuration, with hold at FF.
+OWN_CHECKS += budget-conformance
+
+.PHONY: budget-conformance budget-conformance-bad
+
+# $(1) folder, $(2) modes, $(3) folder of the configurations, $(4) report
+budget_check = $(PYTHON) checks/budget_check.py --folder $(1) --modes $(2) \
+               $(foreach pair,$(FLAT_INSTANCES),--partition $(pair)) \
+               $(foreach level,$(FLAT_BLOCKS),--budgets $(level)=$(3)/$(level).toml) --report $(4)
+
+budget-conformance: flat-timing
+	@$(call budget_check,$(FLAT_DIR),$(FLAT_MODES),signoff,$(FLAT_DIR)/budgets.txt)
+
+# The engine's search and configuration inputs given 100 ps less than
+# their budget, on the same flat results. The target passes only if the
+# check then fails and names that group at an engine instance.
+BUDGET_BAD := $(FLAT_DIR)/budgets_bad
+
+budget-conformance-bad:
+	@mkdir -p $(BUDGET_BAD)
+	@cp signoff/psa_frontend.toml $(BUDGET_BAD)/psa_frontend.toml
+	@sed '/^name *= *\["search_valid"/,/^input_ns/ s/^input_ns *= *\[0.0, 0.210\]/input_ns  = [0.0, 0.110]/' \
+	  signoff/psa_engine.toml > $(BUDGET_BAD)/psa_engine.toml
+	@changed=$$(diff signoff/psa_engine.toml $(BUDGET_BAD)/psa_engine.toml | grep -c "^>"); \
+	 [ $$changed -eq 1 ] || { echo "budget-conformance-bad: the patch changed $$changed lines, not 1"; exit 1; }
+	@$(call budget_check,$(FLAT_DIR),func,$(BUDGET_BAD),$(BUDGET_BAD)/budgets.txt) > $(BUDGET_BAD)/check.log; \
+	 status=$$?; cat $(BUDGET_BAD)/check.log; \
+	 [ $$status -ne 0 ] && grep -q "^budget-conformance: func: u_engine[0-3] search_\* (in) at search_" $(BUDGET_BAD)/check.log \
+	 && echo "budget-conformance-bad: the check failed as expected"

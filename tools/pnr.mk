@@ -12,12 +12,18 @@ PARTITIONS        := psa_engine psa_frontend
 LAYOUT_LEVELS     := psa_engine psa_frontend psa_locator
 BLOCK_LEFS        := $(foreach level,$(PARTITIONS),$(CURDIR)/build/$(level)/$(level).lef)
 BLOCK_LIBS        := $(foreach level,$(PARTITIONS),$(CURDIR)/build/$(level)/$(level)_slow.lib)
-BLOCK_VIEWS       := $(foreach level,$(PARTITIONS),$(foreach corner,slow typical fast,build/$(level)/$(level)_$(corner).lib) build/$(level)/$(level).lef)
+BLOCK_VIEWS       := $(foreach level,$(PARTITIONS),$(foreach corner,slow typical fast,build/$(level)/$(level)_$(corner).lib build/$(level)/$(level)_$(corner).clock) build/$(level)/$(level).lef)
 BLOCK_GDS         := $(foreach level,$(PARTITIONS),$(CURDIR)/build/$(level)/final.gds)
 
 # Every step reads its level, folder and constraints from the environment.
+# The top's layout adds its side of the partitions' port budgets to its
+# functional constraints.
+LAYOUT_SDC        = constraints/$(1).$(if $(filter psa_locator,$(1)),layout,func).sdc
+BUDGET_INPUTS     := constraints/psa_locator.layout.sdc constraints/psa_locator.budgets.sdc \
+                     $(foreach level,$(PARTITIONS),constraints/$(level).func.sdc build/$(level)/$(level)_slow.clock)
+
 pnr_env = LEVEL=$(1) BUILD_DIR=$(CURDIR)/build/$(1) \
-          SDC=$(CURDIR)/constraints/$(1).func.sdc \
+          SDC=$(CURDIR)/$(call LAYOUT_SDC,$(1)) \
           PLACE_HOOK=$(CURDIR)/tools/pnr_place.tcl \
           BLOCK_LEFS="$(if $(filter psa_locator,$(1)),$(BLOCK_LEFS))" \
           BLOCK_LIBS="$(if $(filter psa_locator,$(1)),$(BLOCK_LIBS))"
@@ -51,13 +57,17 @@ COMMON_INPUTS    := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_INPUTS  = $(COMMON_INPUTS) flow/floorplan.tcl flow/floorplan_$*.tcl flow/pdn_partition.tcl \
                     flow/pdn_top.tcl flow/scan_replace.tcl build/$*/synth.v \
                     $(if $(filter psa_locator,$*),$(BLOCK_VIEWS))
-PLACE_INPUTS      = $(COMMON_INPUTS) flow/place.tcl flow/scan_stitch.tcl tools/pnr_place.tcl \
-                    constraints/$*.func.sdc build/$*/floorplan.odb
+PLACE_INPUTS      = $(COMMON_INPUTS) flow/place.tcl $(wildcard flow/place_$*.tcl) flow/scan_stitch.tcl tools/pnr_place.tcl \
+                    constraints/$*.func.sdc build/$*/floorplan.odb $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
 ROUTE_INPUTS     := $(COMMON_INPUTS) flow/settings_route.tcl
-CTS_INPUTS        = $(ROUTE_INPUTS) flow/cts.tcl tools/pnr_cts.tcl constraints/$*.func.sdc build/$*/placed.odb
-GROUTE_INPUTS     = $(ROUTE_INPUTS) flow/groute.tcl tools/pnr_groute.tcl constraints/$*.func.sdc build/$*/cts.odb
-DROUTE_INPUTS     = $(ROUTE_INPUTS) flow/droute.tcl tools/pnr_droute.tcl constraints/$*.func.sdc build/$*/groute.odb
-FINAL_INPUTS      = $(ROUTE_INPUTS) flow/repair.tcl flow/final.tcl tools/pnr_final.tcl constraints/$*.func.sdc build/$*/routed.odb
+CTS_INPUTS        = $(ROUTE_INPUTS) flow/cts.tcl $(wildcard flow/cts_$*.tcl) tools/pnr_cts.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/placed.odb \
+                    $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
+GROUTE_INPUTS     = $(ROUTE_INPUTS) flow/groute.tcl tools/pnr_groute.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/cts.odb \
+                    $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
+DROUTE_INPUTS     = $(ROUTE_INPUTS) flow/droute.tcl tools/pnr_droute.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/groute.odb \
+                    $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
+FINAL_INPUTS      = $(ROUTE_INPUTS) flow/repair.tcl flow/final.tcl tools/pnr_final.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/routed.odb \
+                    $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
 
 build/%/floorplan.stamp: FORCE | build/%/synth.v
 	$(call stamp,$(FLOORPLAN_INPUTS))
@@ -161,7 +171,7 @@ build/%/final.png: build/%/final.def flow/image.tcl
 # The top places the partitions from their abstracts and times them by
 # their views. Each corner's view is written in a session of its own.
 define partition_views
-build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib &: build/$(1)/final.odb flow/abstract.tcl
+build/$(1)/$(1).lef $(foreach corner,slow typical fast,build/$(1)/$(1)_$(corner).lib build/$(1)/$(1)_$(corner).clock) &: build/$(1)/final.odb flow/abstract.tcl
 	$$(call run_pnr,$(1),flow/abstract.tcl,abstract_slow.log,$(PNR_THREADS),slow)
 	$$(call run_pnr,$(1),flow/abstract.tcl,abstract_typical.log,$(PNR_THREADS),typical)
 	$$(call run_pnr,$(1),flow/abstract.tcl,abstract_fast.log,$(PNR_THREADS),fast)

@@ -52,7 +52,7 @@ define views_session
 	@echo "views: $(1) at $(2)"
 	@while :; do \
 	   for slot in $$(seq 1 $(VIEWS_SESSIONS)); do \
-	     $(call pnr_env,$(1)) CORNER=$(2) CORNERS=$(2) \
+	     $(call pnr_env,$(1)) SDC=$(CURDIR)/constraints/$(1).func.sdc CORNER=$(2) CORNERS=$(2) \
 	     VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/$(1) VIEWS_WORK_DIR=$(CURDIR)/$(VIEWS_WORK)/$(1) \
 	     VIEWS_SPEF_CORNERS="$(VIEWS_CORNERS)" VIEWS_EXTRACT=$(3) VIEWS_TIMING=$(4) \
 	     flock -n -E 75 $(VIEWS_WORK)/slot$$slot \
