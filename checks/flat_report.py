@@ -24,7 +24,7 @@ FAMILIES = [
 
 FIELDS = {
     "session": 3, "annotation": 3, "clock": 4, "latency": 5, "worst": 4,
-    "failing": 3, "internal": 5, "port": 10, "crosscheck": 5, "reference": 2, "end": 0,
+    "failing": 3, "internal": 5, "port": 10, "crosscheck": 5, "reference": 2, "wire": 2, "end": 0,
 }
 
 
@@ -44,7 +44,8 @@ def read_session(path):
     if not os.path.exists(path):
         raise ReadError(f"{path} is missing; the session did not finish")
     session = {"clocks": {}, "latency": {}, "worst": {}, "failing": {},
-               "internal": {}, "ports": {}, "crosscheck": [], "references": [], "annotation": None, "ended": False}
+               "internal": {}, "ports": {}, "crosscheck": [], "references": [], "wires": {}, "annotation": None,
+               "ended": False}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.rstrip("\n").split("\t")
@@ -72,6 +73,8 @@ def read_session(path):
                     owner, port, direction = rest[:3]
                     figures = [value(word) for word in rest[3:9]]
                     session["ports"][(owner, port)] = (direction, *figures)
+                elif kind == "wire":
+                    session["wires"][rest[0]] = value(rest[1])
                 elif kind == "crosscheck":
                     session["crosscheck"].append((rest[0], rest[1], rest[2], value(rest[3]), value(rest[4])))
                 elif kind == "end":

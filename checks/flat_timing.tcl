@@ -314,7 +314,9 @@ dict for {instance level} $partitions {
   }
 }
 
-# A level alone is measured at its own ports, against its own SDC.
+# A level alone is measured at its own ports, against its own SDC. The
+# late delay of its own wire between each port and the cell inside is
+# recorded too, so that flat figures can be taken back to the pin.
 if {![dict size $partitions]} {
   set sources {}
   foreach clock [all_clocks] {
@@ -324,7 +326,17 @@ if {![dict size $partitions]} {
     set name [get_full_name $port]
     set net [get_nets -quiet $name]
     if {$net eq "" || $name in $sources} continue
-    keep_worst - $port [port_figures - $name [get_property $port direction] $net [list $port]]
+    set direction [get_property $port direction]
+    keep_worst - $port [port_figures - $name $direction $net [list $port]]
+    set at_port [extreme max [edges [list $port] arrival_max]]
+    if {$direction eq "input"} {
+      set inside [extreme max [edges [leaf_pins $net input] arrival_max]]
+      set wire [expr {[finite $at_port] && [finite $inside] ? $inside - $at_port : "-"}]
+    } else {
+      set inside [extreme max [edges [leaf_pins $net output] arrival_max]]
+      set wire [expr {[finite $at_port] && [finite $inside] ? $at_port - $inside : "-"}]
+    }
+    emit wire $name [number $wire]
   }
 }
 cross_check

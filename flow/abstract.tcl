@@ -19,6 +19,28 @@ extract_parasitics -for_timing
 # Each corner's view is written in a session of its own, since a view
 # written with several corners loaded takes the slow clock-to-output.
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
+# Mean clock arrival at the registers, early and late, from which the
+# partition's port budgets count. The top's layout holds its side of each
+# budget against it.
+set late_sum  0.0
+set early_sum 0.0
+set registers 0
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+  set late_sum  [expr {$late_sum + [get_property $pin arrival_max_rise]}]
+  set early_sum [expr {$early_sum + [get_property $pin arrival_min_rise]}]
+  incr registers
+}
+if {!$registers} {
+  error "abstract: no registers on clk in $level"
+}
+set channel [open $build_dir/${level}_$corner.clock w]
+puts $channel "# $level at $corner: mean clock arrival at $registers registers from the clk pin, in ps"
+puts $channel [format "late  %.1f" [expr {$late_sum / $registers}]]
+puts $channel [format "early %.1f" [expr {$early_sum / $registers}]]
+close $channel
+
 if {$corner ne "slow"} {
   exit
 }

@@ -139,6 +139,11 @@ foreach entry $sram_pins {
 puts "Clock: [llength $sram_pins] SRAM clock pins on buffers of their own"
 detailed_placement
 
+# A level may set the clock of its partitions once the tree stands.
+if {[file exists $flow_dir/cts_$level.tcl]} {
+  source $flow_dir/cts_$level.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Repair behind the tree
 # ----------------------------------------------------------------------------
@@ -155,6 +160,7 @@ unset_dont_touch [get_cells -quiet scan_enable_buffer_*]
 unset_dont_touch [get_nets -quiet {scan_en scan_enable_*}]
 
 estimate_parasitics -placement
+refresh_constraints
 repair_clock_nets
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -167,6 +173,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+refresh_constraints
 report_clock_skew
 report_clock_latency
 report_design_area

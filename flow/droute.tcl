@@ -50,6 +50,7 @@ write_def $build_dir/routed.def
 
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+refresh_constraints
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

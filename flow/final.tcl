@@ -28,6 +28,7 @@ if {[info exists ::env(STAGE_HOOK)]} {
 # ----------------------------------------------------------------------------
 
 extract_parasitics -for_timing
+refresh_constraints
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e12}]
 set limits      [limit_violations]
@@ -44,20 +45,16 @@ puts [format "Routed: setup %.1f ps, hold %.1f ps, %d slew and load violations, 
 set eco_slew_margin 20
 set port_buffer     BUFx4f_ASAP7_75t_R
 
-# Flat timing counts the top's port delays from the mean clock arrival of
-# every register, partitions' included, which lies about 8 ps before that
-# of the top's own registers. The last repair keeps that much and more.
-set eco_setup_margin 15
 
 # Only a design that misses its timing, a slew or load limit or a port
 # buffer is touched. Fillers leave room for the new cells, the edited nets
 # are routed again, and the fillers come back.
-if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0 || $bare > 0} {
+if {$setup_slack < $eco_setup_floor($level) || $hold_slack < 0 || $limits > 0 || $bare > 0} {
   remove_fillers
   global_route -start_incremental
   buffer_bare_ports $port_buffer
   repair_design_all_modes $eco_slew_margin
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin($level)
   repair_timing -hold  -hold_margin  $eco_hold_margin
   detailed_placement
   global_route -end_incremental
@@ -80,6 +77,7 @@ write_verilog -remove_cells $physical_cells $build_dir/final.v
 # ----------------------------------------------------------------------------
 
 extract_parasitics -for_timing
+refresh_constraints
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -38,6 +38,7 @@ global_route -congestion_report_file $build_dir/congestion.rpt -congestion_itera
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+refresh_constraints
 report_worst_slack -max
 report_worst_slack -min
 
@@ -53,6 +54,7 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_repa
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+refresh_constraints
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

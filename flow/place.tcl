@@ -44,9 +44,19 @@ if {[info exists ::env(PLACE_HOOK)]} {
 # A first placement by wire length gives the flop locations for the chains.
 global_placement -skip_io -density $place_density
 
+# A level may hold registers in regions of its own.
+set held {}
+if {[file exists $flow_dir/place_$level.tcl]} {
+  source $flow_dir/place_$level.tcl
+  set held [hold_regions $regions]
+}
+
 source $flow_dir/scan_stitch.tcl
 
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # The test-mode selects stay single cells, so that repair does not merge
 # them into logic where the functional mode no longer cuts the raw reset.

@@ -60,9 +60,14 @@ proc buffer_bare_ports {master_name} {
     set buffer [odb::dbInst_create $block $master "port_buffer_$index"]
     set inner  [odb::dbNet_create $block "port_buffer_net_$index"]
     if {[$bterm getIoType] eq "INPUT"} {
+      # A test-mode select keeps its cell, not its input net.
       foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $inner
+        $load setDoNotTouch $kept
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $inner

@@ -44,3 +44,15 @@ set physical_cells                {DECAP* FILLER* TAPCELL*}
 
 # Hold margin of the repair on the extracted routes, in ps
 set eco_hold_margin               5
+
+# Setup that the repair on the extracted routes keeps, in ps, and the
+# slack below which it runs. Flat timing counts the top's port delays from
+# the mean clock arrival of every register, about 5 to 8 ps before that of
+# the top's own, and sign-off's extraction reads up to 10 ps slower than the
+# layout's own. The top keeps enough for 10 ps in flat timing.
+set eco_setup_margin(psa_engine)      15
+set eco_setup_margin(psa_frontend)    15
+set eco_setup_margin(psa_locator)     50
+set eco_setup_floor(psa_engine)       0
+set eco_setup_floor(psa_frontend)     0
+set eco_setup_floor(psa_locator)      40

@@ -50,6 +50,14 @@ foreach scene $corners {
 # Helpers
 # ----------------------------------------------------------------------------
 
+# Constraints that count from the built clock tree, where the level's SDC
+# has them, are set again once the layout's parasitics are known.
+proc refresh_constraints {} {
+  if {[llength [info procs ::hold_partition_budgets]]} {
+    ::hold_partition_budgets $::budget_instances
+  }
+}
+
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
