@@ -85,14 +85,12 @@ if {![llength [info procs ::slow_spread]]} {
 # edge at its early arrival, less the uncertainty that the partition keeps.
 # A reference pin gives the capture of an input the early arrival and the
 # launch of an output the late one, so both take off the spread between
-# the two. The spread is read when the constraints are, before the
-# layout has estimated its wires, and comes out 15 to 20 ps short, so the
-# layout aims that far inside each budget. Part of it is given back to a
-# path from a spine register, for the part of the tree that it shares with
-# the reference. The fast corner, where every delay is shorter, meets the
-# same figures with room to spare. The SDC is read at global scope, where
-# the layout keeps names of its own, so the work is done in a procedure.
-
+# the two at the slow corner, as the layout estimates it at each stage. A
+# path from a spine register shares part of the tree with the reference,
+# which is credited back to it. The fast corner, where every delay is
+# shorter, meets the same figures with room to spare. The SDC is read at
+# global scope, where the layout keeps names of its own, so the work is
+# done in a procedure.
 proc hold_partition_budgets {instances} {
   set reference [at_mean_arrival clk]
   set at [lsearch -exact $reference -reference_pin]
