@@ -230,3 +230,100 @@ them inside, and every group meets flat with at least +19.5 ps. The
 ``rst_n`` rows of run P5 are the asynchronous reset wire of that layout,
 which missed by 228 ps at engine 0's bypass cell. In run P6 it is the
 clocked pin that a spine register drives.
+
+
+Run P7 times the layout in which the top holds its side of every budget
+(section 7). The figure at the pin, the measure of the budget itself, is
+given for runs P6 and P7 in the following table, with run P7's
+budget-equivalent figure (Needed) and flat hold at FF, each the worst over
+the instances (ps, functional mode, SS).
+
+.. table:: Figures at the pin, runs P6 and P7 (ps)
+
+   ============  ============================  ====  ======  ========  ========  ========  ========
+   Partition     Port group                    Dir   Budget  P6 pin    P7 pin    P7 need   Hold FF
+   ============  ============================  ====  ======  ========  ========  ========  ========
+   psa_engine    ``cfg_*`` inputs              in    210     272.4     185.3     194.4     +67.0
+   psa_engine    ``fill_*``                    in    350     379.2     350.1     355.2     +12.5
+   psa_engine    ``result_ready``              in    225     240.8     143.9     148.7     +65.6
+   psa_engine    ``rst_n``                     in    300     346.3     246.8     252.7     +63.6
+   psa_engine    ``scan_*``, ``test_mode``     in    305     266.7     232.4     239.3     +90.5
+   psa_engine    ``search_*`` inputs           in    210     332.4     204.5     192.2     +54.6
+   psa_engine    ``basis_req_*``               out   305     393.5     265.4     244.1     +33.1
+   psa_engine    ``cfg_rdata``                 out   210     259.8     46.5      51.6      +61.8
+   psa_engine    ``result_data``               out   280     372.1     232.4     169.6     +44.2
+   psa_engine    ``result_valid``              out   385     363.7     329.8     375.3     +95.7
+   psa_engine    ``scan_out``                  out   270     264.9     161.8     184.9     +122.8
+   psa_engine    ``search_credit``             out   315     349.4     143.3     132.9     +64.3
+   psa_frontend  ``cfg_*`` inputs              in    215     304.7     193.5     202.0     +54.1
+   psa_frontend  ``event_*`` inputs            in    375     345.3     351.7     381.8     +9.9
+   psa_frontend  ``rst_n``                     in    300     162.1     122.5     162.1     +95.9
+   psa_frontend  ``scan_*``, ``test_mode``     in    395     339.1     360.2     413.1     +15.1
+   psa_frontend  ``trace_ready``               in    190     140.8     88.8      131.7     +42.9
+   psa_frontend  ``cfg_rdata``                 out   110     135.8     82.5      62.6      +67.4
+   psa_frontend  ``event_ready``               out   375     335.4     315.3     358.5     +72.3
+   psa_frontend  ``scan_out``                  out   465     466.6     340.4     390.9     +44.7
+   psa_frontend  ``trace_data``                out   220     334.1     101.8     113.6     +50.6
+   psa_frontend  ``trace_valid``               out   400     379.6     355.7     401.7     +97.1
+   ============  ============================  ====  ======  ========  ========  ========  ========
+
+Every group of every instance lies within its budget in run P7 but the
+fill channel of ``u_engine1``, 0.1 ps over (350.1 ps at ``fill_data[289]``,
+and 2065.1 ps in shift mode). The fill inputs come straight from the
+top's ports, whose budget is 285 ps, so the top has 65 ps for the port
+buffer and the hold delay that the engine's fill registers need at FF,
+and the layout's margin there is about a picosecond. Some groups lie within
+their budget at the pin while their budget-equivalent figure lies above
+it (the front end's event and scan inputs, ``trace_valid``, and the fill
+channels); the partitions meet those flat with their own slack.
+
+7 The top's side of the budgets
+===============================
+
+A budget binds both sides of a pin. From run P7 the top's layout holds
+its side of every partition budget, and flat timing checks both sides.
+
+The top's layout reads its functional constraints and, in
+``constraints/psa_locator.budgets.sdc``, each partition's own functional
+constraints, from which it takes the port delays, the period and the
+setup uncertainty. Each partition input becomes an output delay on the
+instance's pin, and each partition output an input delay, so that an
+input must reach the pin within its budget and an output leaves the budget
+after the pin, both counted from the register from which the top's own
+port delays count. The top's clock tree brings each partition's registers
+within half a buffer of that register's time (section 7.1). The layout
+sets these delays again once each stage has estimated its parasitics, so
+placement, the repairs after the tree and after global routing, and the
+last repair on the extracted routes all see them. A pin with no arc to the
+partition's clock in its timing view (a tied or unread bit) has no budget
+to hold.
+
+The reference pin gives an input's capture the early arrival of the
+register and an output's launch the late one, so both figures take off the
+spread between them at the slow corner. A path from a spine register
+shares part of the tree with the reference, which is credited back to it,
+so the layout reads such a path up to about 10 ps kinder than flat timing;
+a path from a port shares none. The fast corner meets the same delays with
+room to spare, since every delay is shorter there.
+
+7.1 Placement and clock
+-----------------------
+
+The top is synthesized flat, so only its registers carry their unit's
+name. Each register of the spine stages, the dispatcher, the centre stage,
+the result queue and the register port that reaches a partition pin or a
+port within two cells is held under the mean of those pins while the rest
+of the logic is placed, and is legalized with it. The tree builder brings
+every partition's clock pin to the same time, while the front end's own
+tree is 42 ps shorter than an engine's at SS. Buffers ahead of each
+partition's clock pin (BUFx4) make up the difference to the top's own
+registers: two for the front end and one for each engine.
+
+7.2 Check
+---------
+
+``make budget-conformance``, one of the checks of ``make signoff``, judges
+every pin of every instance from the flat timing sessions, as the
+verification document, section 3.10, describes. Its figure at the pin is
+the flat figure of section 6 less the partition's own wire between the pin
+and the cell inside.

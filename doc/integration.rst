@@ -57,7 +57,7 @@ regions of the top are given in the following table.
 --------------
 
 Every partition is placed in orientation R0 with its lower edge on the
-spine. The placements in the layout of run P6 are given in the
+spine. The placements in the layouts of runs P6 and P7 are given in the
 following table. Origins are lower left corners in the top's coordinates.
 
 .. table:: Partition placements
@@ -89,7 +89,7 @@ follows from the engines' height and the 4:1 aspect.
 Every signal pin is a shape 24 nm wide on the die edge, 84 nm deep (96 nm
 for ``clk``). South and north pins are on M5 and east pins on M4. The west
 edge has no pin. The positions below are the spans of the pin centres
-along their edge in the layout of run P6. The exact shapes are in the LEF
+along their edge in the layouts of runs P6 and P7. The exact shapes are in the LEF
 view (section 9).
 
 .. table:: South edge (M5, y = 0)
@@ -291,9 +291,11 @@ The clocks of each mode are given in the following table. Shift mode
 
 Every level is timed with 5% on-chip variation (derates 0.95 and 1.05).
 The top builds a balanced trunk from ``clk`` along the spine to each
-partition's clock pin, at the middle of the partition's south edge, and
-balances it against the insertion delay that the partition's timing view
-states. ``reg_clk`` stays in the east column. The two clocks are
+partition's clock pin, at the middle of the partition's south edge. Buffers
+ahead of each partition's clock pin (two for the front end, one for each
+engine) then bring the partition's registers within about 10 ps of the
+top's own, since the front end's own tree is 42 ps shorter than an
+engine's. ``reg_clk`` stays in the east column. The two clocks are
 asynchronous. Every path between them is bounded (4,714 ps from
 ``reg_clk`` to ``clk`` and 714 ps from ``clk`` to ``reg_clk`` in
 functional mode), and the register port's request and acknowledge cross
@@ -333,14 +335,17 @@ top's Liberty views give the block's own part of each port path as setup,
 hold and clock-to-output arcs from the ``clk`` or ``reg_clk`` pin, so a
 chip-level timer that reads them needs no budget.
 
-In run P6 the worst setup slack at SS (0.63 V, 100 C) was +5.1 ps at the
+In run P7 the worst setup slack at SS (0.63 V, 100 C) was +17.2 ps at the
 top, +18.5 ps in the engine and +27.1 ps in the front end, and the worst
-hold slack at FF +9.7, +10.2 and +10.6 ps. Flat timing of the top with
-every partition's netlist and parasitics met too, with 0.0 ps of setup at
-SS on a port path of the top and +9.7 ps of hold at FF. Every level met both in both
-modes at SS, TT and FF. Paths into and out of the SRAMs are timed on their
-typical-only Liberty, with twice the on-chip derate, so the slacks of the
-partitions are estimates where they include such a path.
+hold slack at FF +7.3, +10.2 and +10.6 ps. Flat timing of the top with
+every partition's netlist and parasitics met too, with +5.1 ps of setup at
+SS on a port path of the top and +6.7 ps of hold at FF. Every level met
+both in both modes at SS, TT and FF. Inside the block, the top holds its
+side of each partition's port budgets (Port budgets, section 7); every
+partition pin lies within its budget in flat timing but the fill channel
+of ``u_engine1``, 0.1 ps over. Paths into and out of the SRAMs are timed
+on their typical-only Liberty, with twice the on-chip derate, so the
+slacks of the partitions are estimates where they include such a path.
 
 7 Resets
 ========
@@ -532,7 +537,7 @@ checks that read each view are given in the following table.
 10 Open items
 =============
 
-The items that are open at release 1.0 (run P6) are given in the following
+The items that are open at release 1.1 (run P7) are given in the following
 table.
 
 .. table:: Open items
@@ -541,11 +546,13 @@ table.
    Item                                            State
    ==============================================  ==============================================
    Mutants at the top                              23 of 30 caught over all modules, 26 needed;
-                                                   16 of 20 in control logic, 14 needed
+                                                   17 of 20 in control logic, 14 needed
+   Fill budget of ``u_engine1``                    350.1 ps at the pin against 350 ps
    SRAM timing and power                           from the fakeram views, estimates
    Reset assertion through clear pins              paths not timed (design review, row C5)
    ==============================================  ==============================================
 
 The design as a whole is not signed off. The engine and the front end
-passed their sign-off in run P6, and its release bars. The top passed
-every check of its sign-off but the mutant bar.
+passed their sign-off in run P7, and their release bars in run P6 on the
+same layouts. The top passed every check of its sign-off but the mutant
+bar.

@@ -712,20 +712,22 @@ caught with the default draw: before and after the queue-room rule of
 section 3.3, the full queue and the test-mode reset were added, and with
 the bench of the root reset (section 3.1), whose reset edges, first
 transfers, cycle-bounded queue room and test-mode reads were added to
-answer the top's survivors. The last column comes from mutant runs of
-commit e7272e6 on the RTL with the root reset.
+answer the top's survivors. The column of the root reset comes from
+mutant runs of commit e7272e6 on the RTL with the root reset. The last
+column comes from the sign-off runs of run P7, with the basis content of
+section 3.9 and the cycle-exact room check of section 3.3.1.
 
 .. table:: Mutants caught
 
-   ==========  ==========  ==========  ==========  ==========  ==========
-   Level       All before  All after   Control     Control     All and
-                                       before      after       control,
-                                                               root reset
-   ==========  ==========  ==========  ==========  ==========  ==========
-   Front end   27          29          17          19          29, 20
-   Engine      25          27          17          17          27, 17
-   Top         23          23          16          16          23, 16
-   ==========  ==========  ==========  ==========  ==========  ==========
+   ==========  ==========  ==========  ==========  ==========  ==========  ==========
+   Level       All before  All after   Control     Control     All and     All and
+                                       before      after       control,    control,
+                                                               root reset  run P7
+   ==========  ==========  ==========  ==========  ==========  ==========  ==========
+   Front end   27          29          17          19          29, 20      29, 20
+   Engine      25          27          17          17          27, 17      28, 17
+   Top         23          23          16          16          23, 16      23, 17    
+   ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 At the top three attempts left the figure at 23 of 30. The check was given
 eight times its time (``patience``), and its proof still decided none of
@@ -734,7 +736,8 @@ and the cycle-bounded model of the event queue's room, caught none of
 them either, because each survivor changes no port in any sequence that
 the bench can drive. The top's bar stays open (``signoff/pending``).
 
-The additions caught the mutants in the following table. The check counts a
+The additions caught the mutants in the following table. The last two
+rows were caught by the fill data and the room check of run P7. The check counts a
 run that hangs as a catch. The engine's free-entry mutant makes the
 ``malformed`` run hang, because a search finds no free entry, its credit
 never returns, and the run waits for the missing result until the check's
@@ -756,6 +759,10 @@ time limit.
                ``u_reset_sync.u_bypass``                     cleared
    Engine      entry compare of the free flags in            full queue, which hangs
                ``psa_engine_trace_queue`` stuck at 0
+   Engine      fill data into bank 0, macro 5, bit 205       the ``basic`` run, whose basis now
+               stuck at 0                                    sets the bit (section 3.9)
+   Top         release ignored in the room decode of         the room check, in the release
+               ``psa_frontend_input`` (control)              trials of ``malformed`` (section 3.3.1)
    ==========  ============================================  ========================================
 
 Every survivor is listed below with the reason why no sequence at the top
@@ -766,11 +773,15 @@ ports shows it. The front end's survivors are the following.
    ================================================  ==============================  =====================================================
    Place                                             Change                          Reason
    ================================================  ==============================  =====================================================
-   ``psa_frontend_control``, ``release_pending_q``   ``!output_released`` inverted   The flag then lasts one cycle, so an event without a
-                                                                                     hit that follows a searching event frees its words
-                                                                                     before the searching event's last search has left.
-                                                                                     Those words are no longer read, and the specification
-                                                                                     gives no release time for an event without a hit.
+   ``psa_frontend_control``, ``release_pending_q``   ``!output_released`` inverted   The flag then lasts one cycle instead of up to 11.
+                                                                                     The dispatcher never stops a search once its header
+                                                                                     is taken, and the next event's preparation, which
+                                                                                     reads the flag, takes at least 77 cycles for an
+                                                                                     event without a hit, so the flag has always cleared
+                                                                                     first. Only ``trace_ready`` falling inside a search,
+                                                                                     which the top never does, would show it. The release
+                                                                                     trials of section 3.3.1 reach the case of an event
+                                                                                     without a hit right behind a searching event.
    ``psa_frontend_divider`` (control)                reset never asserted            A division lasts at most 31 cycles and starts only
                                                                                      outside reset, so it has ended well inside the
                                                                                      128-cycle minimum reset.
@@ -790,10 +801,6 @@ The engine's survivors are the following.
                                                                                      a cycle early, from inputs that hold for the whole
                                                                                      cycle, and they are read only at the end of a phase.
                                                                                      Only timing analysis sees the change.
-   Fill data into bank 0, macro 5                    bit 205 stuck at 0              The bit is bit 7 of sample 3 of the ``n1`` and core
-                                                                                     traces, which the test pulse model (section 2.2)
-                                                                                     keeps at 0 before the rise at sample 8. Reaching it
-                                                                                     needs another pulse model, in the reference model too.
    ``psa_engine_reader``, ``chunk_q`` (control)      reset lost                      Every phase start loads ``chunk_q`` with 0 before
                                                                                      its first issue.
    ``psa_engine_datapath``, ``read_trace_load_q``    ``issue_valid`` ignored         With 32 lanes every chunk reads a trace row, and the
@@ -801,7 +808,7 @@ The engine's survivors are the following.
                                                                                      an issue loads the same row again.
    ================================================  ==============================  =====================================================
 
-The top's survivors are the following. The additions caught none of them.
+The top's survivors are the following.
 
 .. table:: Surviving mutants, top
 
@@ -832,10 +839,6 @@ The top's survivors are the following. The additions caught none of them.
    (control)                                       mutants)
    ``psa_engine_reader``, ``chunk_q`` (control)    reset lost                      Every phase start loads ``chunk_q`` with 0 before
                                                                                    its first issue.
-   ``psa_frontend_input``, ``room`` (control)      release ignored in the room     ``event_ready`` can fall for one cycle when the
-                                                   decode                          thirteenth event completes in the cycle of a
-                                                                                   release. The queue-room rule stops counting at 13
-                                                                                   events, so only a cycle-exact model could tell.
    ==============================================  ==============================  =====================================================
 
 The first seven make the all-modules bar of 26 out of reach at the top for
@@ -942,6 +945,7 @@ one.
 Which search is served by which engine and bank depends on the timing of
 the run, so that every bit value reaches a result in every bank is not
 proven. The toggle check shows that every bank receives every bit value,
+and the model's test that every bit value reaches a result in some search.
 and the model shows that each sample bit value reaches a result in at least
 23 searches. In ``fill_errors`` and after the resets of ``core_reset`` some
 accepted beats belong to fills that end in ``FILL_ERROR`` or whose results
@@ -953,3 +957,39 @@ A mutant run of the engine with the default draw (bench, design and
 mutants only) caught the survivor of section 3.8 on fill bit 205 of bank 0,
 macro 5, in the ``basic`` run. The engine then caught 28 of 30 mutants over
 all modules and 17 of 20 in control logic. The top was not run.
+
+3.10 Port budget conformance
+----------------------------
+
+Flat timing (``make flat-timing``) times the top with every partition's
+netlist and parasitics. ``make budget-conformance`` reads its sessions and
+judges every pin of every partition instance against the budget of the
+partition's sign-off configuration, in both modes. The figure is the one
+that the Port budgets document defines: for an input the latest arrival at
+the pin at SS, and for an output the time still needed after the pin,
+each from the mean clock arrival at that instance's registers. Flat timing
+has no arrival at a hierarchical pin, so the figure at the first cell
+inside, or at the cell that drives an output, is taken back to the pin by
+the partition's own wire, as the partition's session alone times it. A pin
+without a timed path (a tied or unread bit) is left out. The check fails
+when a group's worst pin lies above its budget, when a group's worst flat
+hold slack at FF is not positive, and when a session, a budget or a wire
+figure is missing. Each miss names the mode, the instance, the group, the
+pin and the figure. The report also gives the budget-equivalent figure of
+the Port budgets document, section 6 (column Needed), beside the figure at
+the pin.
+
+``make budget-conformance-bad`` runs the check on the same flat sessions
+with the engine's search and configuration budget cut from 210 to 110 ps in
+a copy of its configuration, and passes only if the check then fails and
+names that group at an engine instance. On the layout of run P7 it failed
+as expected:
+
+::
+
+   budget-conformance: func: u_engine2 search_* (in) at search_data[0]: 204.5 ps at the pin against a budget of 110 ps
+   budget-conformance: func: u_engine3 cfg_* (in) at cfg_write: 154.6 ps at the pin against a budget of 110 ps
+   budget-conformance: func: u_engine3 search_* (in) at search_data[6]: 202.3 ps at the pin against a budget of 110 ps
+   budget-conformance: FAIL
+   budget-conformance-bad: the check failed as expected
+

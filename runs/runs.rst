@@ -37,6 +37,9 @@ reaches global and detailed routing.
    P6    0d33c10     psa_engine    sign-off     +18.5      0           +10.2  0         0      62.8          7,281
    P6    0d33c10     psa_frontend  sign-off     +27.1      0           +10.6  0         0      64.3          4,843
    P6    0d33c10     psa_locator   sign-off     +5.1       0           +9.7   0         0      83.3          3,547
+   P7    04b7a79     psa_engine    sign-off     +18.5      0           +10.2  0         0      62.8          7,281
+   P7    04b7a79     psa_frontend  sign-off     +27.1      0           +10.6  0         0      64.3          4,843
+   P7    04b7a79     psa_locator   sign-off     +17.2      0           +7.3   0         0      83.3          3,465
    ====  ==========  ============  ===========  =========  ==========  =====  ========  =====  ============  ===================
 
 WNS is for the ``clk`` path group up to run P3. From run P4 on, slack is
@@ -47,6 +50,8 @@ the adjusted capacity are in the run records. Cell area from run P5 on is
 sign-off's, without macros, fillers and taps. The records of runs P1 to P5
 give the other groups and the worst paths. Run P6 is the whole sign-off
 of every level from a clean checkout, after the root reset, the revised
-budgets and the front end's new outline (``runs/p6_closure.rst``). Run P3 was reverted, because
+budgets and the front end's new outline (``runs/p6_closure.rst``). Run P7
+made the top hold its side of every partition budget, with the partitions'
+layouts unchanged (``runs/p7_budgets.rst``). Run P3 was reverted, because
 the floorplan check reported a broken front-end chain, which run P4 traced
 to a fault of the check itself.
