@@ -341,3 +341,26 @@ At the top the search transfer lies inside ``psa_locator``, so the cycle of a
 release is not fixed by the top's ports. It follows the dispatch of the
 searches to the engines (specification, section 5), and there only the order
 of the releases and the decision above hold.
+
+10 Memory clocks
+================
+
+Every SRAM is clocked only in the cycles in which it is read or written, by
+a clock gate inside its wrapper that its own chip enable opens. Nothing at
+the ports changes: a read or a write takes effect in the cycle of its
+request, as before, and read data is valid in the cycle after the read. The
+following table gives the enable of each group.
+
+.. table:: SRAM clock enables
+
+   ============================  ======  ============================================
+   SRAMs                         Count   Clocked in a cycle with
+   ============================  ======  ============================================
+   event queue (front end)       8       a beat write to the macro or a granted read
+   basis bank (engine)           2 x 8   a fill write to the macro's half of the row
+                                         or a compute read of the bank
+   trace queue (engine)          2       a row write or a compute read
+   ============================  ======  ============================================
+
+With ``test_mode`` high every gate is open, so each SRAM sees every edge of
+``clk``, and its chip enable alone decides an access.

@@ -629,10 +629,45 @@ reached 1.13% beside a clock buffer of its lanes.
 balanced trunk along the spine to each partition's clock pin, at the middle
 of the partition's south edge, and balances it against the insertion delay
 that each partition's timing view states. Each partition builds its own
-tree. The SRAM clock pins hang on the register tree. ``reg_clk`` enters at
-the east edge and stays in the east column. Clock gates sit behind the
-wrapper ``psa_clock_gate``: one for each slot's compute and one for each
-bank's fill path in every engine.
+tree. ``reg_clk`` enters at the east edge and stays in the east column.
+Clock gates sit behind the wrapper ``psa_clock_gate``, and test mode opens
+every one of them. The following table gives the gates and their enables.
+
+.. table:: Clock gates
+
+   ===========================================  =====  ==============================================
+   Gate                                         Count  Enabled in a cycle with
+   ===========================================  =====  ==============================================
+   slot minimum (engine)                        2      reset, or the slot active in a search
+   bank fill counter (engine)                   2      reset, or a fill outstanding for the bank
+   SRAM (every macro, both partitions)          80     the macro's own chip enable
+   weight table (engine)                        1      reset, or a configuration write
+   trace-queue headers (engine)                 1      a search header taking an entry
+   trace-queue row buffer (engine)              1      a search beat after the header
+   fill beat register (engine)                  1      ``fill_valid``
+   basis staging registers (engine)             1      a basis load from the bank
+   preparation lanes (front end)                1      a beat in the window or in the lanes
+   event-queue capture registers (front end)    8      a read of the macro in the cycle before
+   event-queue return stage (front end)         1      a captured word
+   search-beat queue entries (front end)        1      a push or a pop
+   window sample buffer (front end)             1      a write or a clear of the buffer
+   ===========================================  =====  ==============================================
+
+The SRAM gates and the register gates after the first four rows were added
+after RTL freeze, for power (design review, section 5). Each register gate
+clocks a group whose content is read only after a load in a gated cycle,
+so a gate held open changes only power.
+
+Each SRAM is clocked only in the cycles in which it is read or written. Its
+gate sits inside the SRAM wrapper and is enabled by the macro's own chip
+enable, so an access and its clock edge come from the same signal and no
+cycle of lead is needed. The gate stands beside the SRAM's clock pin and is
+fed from the tree above the leaf buffer nearest that pin. Because a gate
+delays the clock by more than a buffer, the flow moves its feed up the tree
+one buffer at a time while the SRAM is clocked later than the registers of
+that leaf, and puts up to three buffers ahead of a gate that ends up more
+than 10 ps early. The SRAM's clock then lies within about 45 ps of the
+registers beside it (clock tree stage log of each partition).
 
 12 Power
 ========
@@ -642,4 +677,8 @@ partition and 1.5% in the top. SRAM power is taken from the Liberty's
 clock-pin energy over the workload's activity, and raised where lower to
 2.5 mW for each ``fakeram_256x128`` and 2.0 mW for each
 ``fakeram7_64x256``. The SRAM Liberty has a typical view only, so every
-figure that rests on it is an estimate.
+figure that rests on it is an estimate. The SRAM views charge their
+clock-pin energy on every edge that reaches the macro, whether it is read,
+written or idle, so the gates of section 11 remove the idle cycles from the
+figure. What gating saves in silicon depends on the real macro's clock power
+while idle.

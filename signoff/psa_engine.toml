@@ -93,6 +93,18 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The specification takes each fakeram_256x128 at 2.5 mW at least. Gated,
+# the least-clocked of the sixteen basis-bank macros draws 0.88 mW over the
+# workload from its Liberty view, so every instance gets the difference,
+# rounded up, and none lies below the floor.
+# The trace-queue macros lie above their 2.0 mW floor and get nothing.
+[power]
+macro_mw.fakeram_256x128 = 1.65
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -185,3 +197,15 @@ fails = "bench:run/test=core_reset,case=workload"
 name  = "r5_residual_wrap"
 patch = "tests/faults/r5_residual_wrap.patch"
 fails = "bench:run/test=lowenergy"
+
+# Clock-gating review G1: the SRAM clock gates held shut
+[[fault]]
+name  = "g1_sram_gate_shut"
+patch = "tests/faults/g1_sram_gate_shut.patch"
+fails = "bench:run/test=basic"
+
+# Clock-gating review G2: a register group's gate held shut
+[[fault]]
+name  = "g2_basis_gate_shut"
+patch = "tests/faults/g2_basis_gate_shut.patch"
+fails = "bench:run/test=workload"

@@ -87,6 +87,17 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The specification takes each fakeram_256x128 at 2.5 mW at least. Gated,
+# the least-clocked of the eight event-queue macros draws 0.24 mW over the
+# workload from its Liberty view, so every instance gets the difference,
+# rounded up, and none lies below the floor.
+[power]
+macro_mw.fakeram_256x128 = 2.27
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -142,3 +153,9 @@ reason = "the chains are stitched after placement, so the RTL leaves the scan po
 name  = "s1_core_reciprocal"
 patch = "tests/faults/s1_core_reciprocal.patch"
 fails = "bench:run/test=twohit"
+
+# Clock-gating review G3: the lanes' gate enabled a cycle late
+[[fault]]
+name  = "g3_lanes_gate_late"
+patch = "tests/faults/g3_lanes_gate_late.patch"
+fails = "bench:run/test=basic"

@@ -87,6 +87,7 @@ module psa_engine
   psa_engine_trace_queue u_trace_queue (
     .clk          (clk),
     .reset        (reset),
+    .test_mode    (test_mode),
     .search_valid (search_valid),
     .search_data  (search_data),
     .wait_valid   (wait_valid),
@@ -146,6 +147,7 @@ module psa_engine
   for (genvar b = 0; b < 2; b++) begin : bank
     psa_engine_bank u_bank (
       .clk          (clk),
+      .test_mode    (test_mode),
       .fill_active  (bank_active[b]),
       .fill_write   (bank_write[b]),
       .fill_address (bank_address[b]),
@@ -217,6 +219,7 @@ module psa_engine
   psa_engine_datapath u_datapath (
     .clk              (clk),
     .reset            (reset),
+    .test_mode        (test_mode),
     .issue_valid      (issue_chunk_valid),
     .issue_slot       (issue_slot),
     .issue_phase      (issue_chunk_phase),
@@ -338,6 +341,7 @@ module psa_engine
   psa_engine_registers u_registers (
     .clk              (clk),
     .reset            (reset),
+    .test_mode        (test_mode),
     .cfg_valid        (cfg_valid),
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),

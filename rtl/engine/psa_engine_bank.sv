@@ -10,6 +10,7 @@ module psa_engine_bank
 )
 (
   input  logic                                clk,
+  input  logic                                test_mode,
 
   // Fill writes, one half of the row at a time
   input  logic                                fill_active,
@@ -36,12 +37,13 @@ module psa_engine_bank
     localparam int WORD = m % HALF_MACROS;
 
     psa_sram_256x128 u_sram (
-      .clk    (clk),
-      .enable (fill_write[HALF] || read_enable),
-      .write  (fill_write[HALF]),
-      .addr   (macro_address),
-      .wdata  (fill_data[WORD_WIDTH*WORD +: WORD_WIDTH]),
-      .rdata  (read_data[WORD_WIDTH*m +: WORD_WIDTH])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .enable    (fill_write[HALF] || read_enable),
+      .write     (fill_write[HALF]),
+      .addr      (macro_address),
+      .wdata     (fill_data[WORD_WIDTH*WORD +: WORD_WIDTH]),
+      .rdata     (read_data[WORD_WIDTH*m +: WORD_WIDTH])
     );
   end
 

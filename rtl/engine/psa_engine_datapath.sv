@@ -12,6 +12,7 @@ module psa_engine_datapath
 (
   input  logic                                          clk,
   input  logic                                          reset,
+  input  logic                                          test_mode,
 
   // Issued chunk
   input  logic                                          issue_valid,
@@ -135,7 +136,16 @@ module psa_engine_datapath
 
   // Coordinates lie in the spare bytes of words 1 to 3 and the valid flag in
   // word 5. They mean something only in the first row of a point.
-  always_ff @(posedge clk) begin
+  logic basis_clk;
+
+  psa_clock_gate u_basis_gate (
+    .clk       (clk),
+    .enable    (read_basis_load_q),
+    .test_mode (test_mode),
+    .gated_clk (basis_clk)
+  );
+
+  always_ff @(posedge basis_clk) begin
     if (read_basis_load_q) begin
       for (int n = 0; n < ROW_SAMPLES; n++)
         basis_q[n] <= bank_data[WORD_WIDTH*(n / WORD_SAMPLES) + BASIS_WIDTH*(n % WORD_SAMPLES) +: BASIS_WIDTH];

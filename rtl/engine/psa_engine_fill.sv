@@ -65,8 +65,22 @@ module psa_engine_fill
       valid_q <= fill_valid;
   end
 
+  // The beat register is clocked only when a beat arrives. Its contents are
+  // read only with valid_q.
+  logic data_clk;
+
+  psa_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (fill_valid),
+    .test_mode (test_mode),
+    .gated_clk (data_clk)
+  );
+
   always_ff @(posedge clk) begin
     last_q <= fill_last;
+  end
+
+  always_ff @(posedge data_clk) begin
     data_q <= fill_data;
   end
 

@@ -10,6 +10,7 @@ module psa_engine_registers
 (
   input  logic                                   clk,
   input  logic                                   reset,
+  input  logic                                   test_mode,
 
   // Configuration bus
   input  logic                                   cfg_valid,
@@ -42,7 +43,18 @@ module psa_engine_registers
   // Weights
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // The table is written only by the configuration bus, so it is clocked
+  // only in reset and in a write cycle.
+  logic weight_clk;
+
+  psa_clock_gate u_weight_gate (
+    .clk       (clk),
+    .enable    (reset || (cfg_valid && cfg_write)),
+    .test_mode (test_mode),
+    .gated_clk (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
     if (reset) begin
       for (int k = 0; k < WEIGHT_REGISTERS; k++)
         weight_q[k] <= WEIGHT_RESET;

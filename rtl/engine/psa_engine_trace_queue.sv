@@ -11,6 +11,7 @@ module psa_engine_trace_queue
 (
   input  logic                                         clk,
   input  logic                                         reset,
+  input  logic                                         test_mode,
 
   // Search bus
   input  logic                                         search_valid,
@@ -101,7 +102,16 @@ module psa_engine_trace_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic header_clk;
+
+  psa_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (allocate),
+    .test_mode (test_mode),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (allocate)
       header_q[lowest_free] <= search_data[127:HDR_FLAGS_LSB];
   end
@@ -144,8 +154,20 @@ module psa_engine_trace_queue
 
   // Only the 12 significant bits of each sample are kept. The row is written
   // sign-extended, so the queue still holds 16-bit containers.
-  always_ff @(posedge clk) begin
-    if (search_valid && !header_beat) begin
+  logic row_beat;
+  logic row_buffer_clk;
+
+  assign row_beat = search_valid && !header_beat;
+
+  psa_clock_gate u_row_buffer_gate (
+    .clk       (clk),
+    .enable    (row_beat),
+    .test_mode (test_mode),
+    .gated_clk (row_buffer_clk)
+  );
+
+  always_ff @(posedge row_buffer_clk) begin
+    if (row_beat) begin
       for (int k = 0; k < BEAT_SAMPLES; k++)
         row_buffer_q[BEAT_SAMPLES * row_beat_q + k] <= search_data[CONTAINER_WIDTH*k +: NORM_WIDTH];
     end
@@ -236,12 +258,13 @@ module psa_engine_trace_queue
     end
 
     psa_sram_64x256 u_sram (
-      .clk    (clk),
-      .enable (macro_enable),
-      .write  (write_q),
-      .addr   (macro_address),
-      .wdata  (write_data),
-      .rdata  (read_data[MACRO_WIDTH*m +: MACRO_WIDTH])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .enable    (macro_enable),
+      .write     (write_q),
+      .addr      (macro_address),
+      .wdata     (write_data),
+      .rdata     (read_data[MACRO_WIDTH*m +: MACRO_WIDTH])
     );
   end
 

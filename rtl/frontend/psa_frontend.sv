@@ -135,6 +135,7 @@ module psa_frontend
   ) u_queue (
     .clk          (clk),
     .reset        (reset),
+    .test_mode    (test_mode),
     .write_valid  (write_valid),
     .write_addr   (write_addr),
     .write_data   (write_data),
@@ -187,6 +188,7 @@ module psa_frontend
   psa_frontend_window u_window (
     .clk               (clk),
     .reset             (reset),
+    .test_mode         (test_mode),
     .buffer_clear      (buffer_clear),
     .buffer_write      (buffer_write),
     .buffer_word       (buffer_word),
@@ -212,6 +214,7 @@ module psa_frontend
   psa_frontend_lanes u_lanes (
     .clk               (clk),
     .reset             (reset),
+    .test_mode         (test_mode),
     .window_valid      (window_valid),
     .first_samples     (first_samples),
     .second_samples    (second_samples),
@@ -233,6 +236,7 @@ module psa_frontend
   psa_frontend_output u_output (
     .clk            (clk),
     .reset          (reset),
+    .test_mode      (test_mode),
     .port_reset     (port_reset),
     .push_valid     (beat_valid || header_push),
     .push_data      (header_push ? header_data : beat_data),

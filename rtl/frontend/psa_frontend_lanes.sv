@@ -7,6 +7,7 @@ module psa_frontend_lanes
 (
   input  logic                                     clk,
   input  logic                                     reset,
+  input  logic                                     test_mode,
 
   // Window register
   input  logic                                     window_valid,
@@ -46,7 +47,18 @@ module psa_frontend_lanes
       valid_q <= {valid_q[STAGES-2:0], window_valid};
   end
 
-  always_ff @(posedge clk) begin
+  // The lanes and their side pipelines are clocked only while a beat is in
+  // the window or in flight. Nothing they hold is read otherwise.
+  logic lanes_clk;
+
+  psa_clock_gate u_lanes_gate (
+    .clk       (clk),
+    .enable    (busy),
+    .test_mode (test_mode),
+    .gated_clk (lanes_clk)
+  );
+
+  always_ff @(posedge lanes_clk) begin
     end_q          <= {end_q[STAGES-2:0], window_end};
     release_q      <= {release_q[STAGES-2:0], window_release};
     reciprocal_1_q <= window_reciprocal;
@@ -61,7 +73,7 @@ module psa_frontend_lanes
 
   for (genvar k = 0; k < FRONTEND_LANES; k++) begin : lane
     psa_frontend_lane u_lane (
-      .clk           (clk),
+      .clk           (lanes_clk),
       .first_sample  (first_samples[k]),
       .second_sample (second_samples[k]),
       .fraction      (window_fraction),

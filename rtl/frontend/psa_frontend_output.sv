@@ -7,6 +7,7 @@ module psa_frontend_output
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_mode,
   input  logic         port_reset,
 
   // Beats in, header or samples
@@ -71,7 +72,16 @@ module psa_frontend_output
       occupied_q <= count_next != '0;
   end
 
-  always_ff @(posedge clk) begin
+  logic entries_clk;
+
+  psa_clock_gate u_entries_gate (
+    .clk       (clk),
+    .enable    (push_valid || pop),
+    .test_mode (test_mode),
+    .gated_clk (entries_clk)
+  );
+
+  always_ff @(posedge entries_clk) begin
     for (int i = 0; i < SEARCH_FIFO_DEPTH; i++) begin
       if (push_valid && COUNT_WIDTH'(i) == count_q - COUNT_WIDTH'(pop)) begin
         data_q[i]    <= push_data;

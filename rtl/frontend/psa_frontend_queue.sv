@@ -10,6 +10,7 @@ module psa_frontend_queue
 (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        test_mode,
 
   // Write port, from the beat register
   input  logic                        write_valid,
@@ -36,8 +37,8 @@ module psa_frontend_queue
   logic [MACRO_WIDTH-1:0] write_macro;
   logic [MACRO_WIDTH-1:0] read_macro;
 
-  logic [127:0]           macro_rdata  [QUEUE_MACROS];
-  logic [127:0]           capture_q    [QUEUE_MACROS];
+  logic [127:0]           macro_rdata   [QUEUE_MACROS];
+  logic [127:0]           capture_words [QUEUE_MACROS];
 
   logic                   issued_q;
   logic [MACRO_WIDTH-1:0] issued_macro_q;
@@ -74,19 +75,34 @@ module psa_frontend_queue
                                    : read_addr[QUEUE_ADDR_WIDTH-1:MACRO_WIDTH];
 
     psa_sram_256x128 u_sram (
-      .clk    (clk),
-      .enable (write_here || read_here),
-      .write  (write_here),
-      .addr   (row),
-      .wdata  (write_data),
-      .rdata  (macro_rdata[m])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .enable    (write_here || read_here),
+      .write     (write_here),
+      .addr      (row),
+      .wdata     (write_data),
+      .rdata     (macro_rdata[m])
     );
 
     // Each macro output lands in its own register with no logic in front,
-    // because the macro leaves only about 470 ps of the cycle.
-    always_ff @(posedge clk) begin
-      capture_q[m] <= macro_rdata[m];
+    // because the macro leaves only about 470 ps of the cycle. The register
+    // is clocked only in the cycle after a read of its macro.
+    logic capture_clk;
+
+    psa_clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (issued_q && issued_macro_q == MACRO_WIDTH'(m)),
+      .test_mode (test_mode),
+      .gated_clk (capture_clk)
+    );
+
+    logic [127:0] capture_word_q;
+
+    always_ff @(posedge capture_clk) begin
+      capture_word_q <= macro_rdata[m];
     end
+
+    assign capture_words[m] = capture_word_q;
   end
 
   // --------------------------------------------------------------------------
@@ -116,10 +132,22 @@ module psa_frontend_queue
     captured_tag_q   <= issued_tag_q;
     grouped_half_q   <= captured_macro_q[MACRO_WIDTH-1];
     grouped_tag_q    <= captured_tag_q;
-    for (int g = 0; g < 2; g++)
-      grouped_data_q[g] <= capture_q[GROUP_SIZE*g + int'(captured_macro_q[GROUP_WIDTH-1:0])];
     selected_tag_q   <= grouped_tag_q;
     selected_data_q  <= grouped_data_q[grouped_half_q];
+  end
+
+  logic grouped_clk;
+
+  psa_clock_gate u_grouped_gate (
+    .clk       (clk),
+    .enable    (captured_q),
+    .test_mode (test_mode),
+    .gated_clk (grouped_clk)
+  );
+
+  always_ff @(posedge grouped_clk) begin
+    for (int g = 0; g < 2; g++)
+      grouped_data_q[g] <= capture_words[GROUP_SIZE*g + int'(captured_macro_q[GROUP_WIDTH-1:0])];
   end
 
   assign return_valid = selected_q;

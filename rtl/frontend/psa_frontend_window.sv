@@ -7,6 +7,7 @@ module psa_frontend_window
 (
   input  logic                                       clk,
   input  logic                                       reset,
+  input  logic                                       test_mode,
 
   // Trace buffer
   input  logic                                       buffer_clear,
@@ -60,7 +61,16 @@ module psa_frontend_window
 
   // Samples are 14-bit values in 16-bit containers; the top two bits are
   // only their sign extension and are not kept.
-  always_ff @(posedge clk) begin
+  logic buffer_clk;
+
+  psa_clock_gate u_buffer_gate (
+    .clk       (clk),
+    .enable    (buffer_clear || buffer_write),
+    .test_mode (test_mode),
+    .gated_clk (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (buffer_clear) begin
       samples_q <= '0;
     end else if (buffer_write) begin
