@@ -26,17 +26,34 @@ if {[info exists ::env(STAGE_HOOK)]} {
 # ----------------------------------------------------------------------------
 
 # The tree builder would put the SRAMs on a macro tree of their own, which
-# arrives well before the registers around them. Their clock pins leave the
-# net for the build and are hung on the register tree afterwards.
+# arrives well before the registers around them. Each SRAM's clock gate
+# leaves the net for the build and is hung on the register tree afterwards,
+# with the SRAM behind it. An SRAM without a gate leaves the net itself.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] in [list $bank_macro $queue_macro]} {
-    set pin [$inst findITerm $sram_clock_pin]
-    lappend sram_pins [list $pin [$pin getNet]]
-    $pin disconnect
+  if {![$master isBlock] || [$master getName] ni [list $bank_macro $queue_macro]} {
+    continue
   }
+  set pin  [$inst findITerm $sram_clock_pin]
+  set gate [net_driver [$pin getNet]]
+  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+    set feed_pin [$gate findITerm CLK]
+  } else {
+    set feed_pin $pin
+  }
+  lappend sram_pins [list $pin $feed_pin [$feed_pin getNet]]
+  $feed_pin disconnect
 }
 puts "Clock: [llength $sram_pins] SRAM clock pins held off the tree"
 
@@ -52,10 +69,10 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# above the leaf buffer nearest that pin. The SRAM then sits at the depth
-# of the registers around it, and its pin load stays off the nets that
-# clock them.
+# Each SRAM's gate, or a buffer of its own where it has none, is fed from
+# the net above the leaf buffer nearest the SRAM's clock pin and placed
+# beside that pin. The SRAM then sits at the depth of the registers around
+# it, and its pin load stays off the nets that clock them.
 proc pin_centre {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -101,8 +118,9 @@ foreach inst [$block getInsts] {
 }
 
 set index 0
+set sram_gates {}
 foreach entry $sram_pins {
-  lassign $entry pin net
+  lassign $entry pin feed_pin net
   lassign [pin_centre $pin] pin_x pin_y
   set best ""
   set best_distance 0
@@ -121,22 +139,29 @@ foreach entry $sram_pins {
     error "clock: no leaf buffer for [[$pin getInst] getName]"
   }
 
-  set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$index"]
-  set output [odb::dbNet_create $block "sram_clock_$index"]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $output
-  $pin connect $output
+  if {$feed_pin eq $pin} {
+    set feeder [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$index"]
+    set output [odb::dbNet_create $block "sram_clock_$index"]
+    $output setSigType CLOCK
+    [$feeder findITerm A] connect [[$best findITerm A] getNet]
+    [$feeder findITerm Y] connect $output
+    $pin connect $output
+  } else {
+    set feeder [$feed_pin getInst]
+    $feeder swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+    $feed_pin connect [[$best findITerm A] getNet]
+    lappend sram_gates [list $feed_pin $pin $best]
+  }
 
   # Beside the pin, outside the macro and its halo; legalizing finds the row.
   set sram_box [[$pin getInst] getBBox]
   set side [expr {$pin_x - [$sram_box xMin] < [$sram_box xMax] - $pin_x ? -1 : 1}]
   set edge [expr {$side < 0 ? [$sram_box xMin] : [$sram_box xMax]}]
-  $buffer setLocation [expr {$edge + $side * [dbu [expr {$macro_halo + 1.0}]]}] $pin_y
-  $buffer setPlacementStatus PLACED
+  $feeder setLocation [expr {$edge + $side * [dbu [expr {$macro_halo + 1.0}]]}] $pin_y
+  $feeder setPlacementStatus PLACED
   incr index
 }
-puts "Clock: [llength $sram_pins] SRAM clock pins on buffers of their own"
+puts "Clock: [llength $sram_pins] SRAM clock pins fed beside their pins"
 detailed_placement
 
 # A level may set the clock of its partitions once the tree stands.
@@ -153,6 +178,138 @@ if {[file exists $flow_dir/cts_$level.tcl]} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# SRAM gates level with their registers
+# ----------------------------------------------------------------------------
+
+# A gate delays the clock by more than the leaf buffer it stands in for, so
+# each gate climbs the tree one buffer at a time while its SRAM is clocked
+# after the registers of the leaf beside it. A gate that ends up early
+# takes buffers ahead of its clock pin.
+proc sta_pin {iterm} {
+  return [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+proc leaf_arrival {buffer} {
+  set total 0.0
+  set count 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set total [expr {$total + [get_property [sta_pin $iterm] arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc parent_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return NULL
+  }
+  return [[$driver findITerm A] getNet]
+}
+
+if {[llength $sram_gates]} {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  set offsets {}
+  foreach entry $sram_gates {
+    lassign $entry feed_pin pin leaf
+    lappend offsets [expr {[get_property [sta_pin $pin] arrival_max_rise] - [leaf_arrival $leaf]}]
+  }
+  for {set round 0} {$round < $sram_gate_climb} {incr round} {
+    set moved {}
+    foreach entry $sram_gates offset $offsets {
+      lassign $entry feed_pin pin leaf
+      set net    [$feed_pin getNet]
+      set parent [parent_net $net]
+      if {$offset > 0 && $parent ne "NULL"} {
+        $feed_pin disconnect
+        $feed_pin connect $parent
+        lappend moved [list $feed_pin $net]
+      } else {
+        lappend moved {}
+      }
+    }
+    estimate_parasitics -placement
+    set next {}
+    set climbed 0
+    foreach entry $sram_gates offset $offsets move $moved {
+      lassign $entry feed_pin pin leaf
+      set now [expr {[get_property [sta_pin $pin] arrival_max_rise] - [leaf_arrival $leaf]}]
+      # An early gate can still be delayed below, a late one cannot.
+      if {[llength $move] && abs($now) >= abs($offset) && ($now >= 0 || $offset <= $sram_gate_tolerance)} {
+        lassign $move feed_pin net
+        $feed_pin disconnect
+        $feed_pin connect $net
+        set now $offset
+      } elseif {[llength $move]} {
+        incr climbed
+      }
+      lappend next $now
+    }
+    set offsets $next
+    if {!$climbed} {
+      break
+    }
+  }
+
+  set delays 0
+  for {set round 0} {$round < $sram_gate_delays} {incr round} {
+    set added {}
+    foreach entry $sram_gates offset $offsets {
+      lassign $entry feed_pin pin leaf
+      if {$offset >= -$sram_gate_tolerance} {
+        lappend added {}
+        continue
+      }
+      set feed_net [$feed_pin getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_gate_delay_cell] "sram_gate_delay_$delays"]
+      set output [odb::dbNet_create $block "sram_gate_delay_net_$delays"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $feed_net
+      [$buffer findITerm Y] connect $output
+      $feed_pin disconnect
+      $feed_pin connect $output
+      set location [[$feed_pin getInst] getLocation]
+      $buffer setLocation [lindex $location 0] [lindex $location 1]
+      $buffer setPlacementStatus PLACED
+      lappend added [list $buffer $output $feed_net]
+      incr delays
+    }
+    estimate_parasitics -placement
+    set next {}
+    foreach entry $sram_gates offset $offsets add $added {
+      lassign $entry feed_pin pin leaf
+      set now [expr {[get_property [sta_pin $pin] arrival_max_rise] - [leaf_arrival $leaf]}]
+      if {[llength $add] && abs($now) >= abs($offset)} {
+        lassign $add buffer output feed_net
+        $feed_pin disconnect
+        $feed_pin connect $feed_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        set now $offset
+      }
+      lappend next $now
+    }
+    set offsets $next
+  }
+
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach entry $sram_gates {
+    lassign $entry feed_pin pin leaf
+    set offset [expr {[get_property [sta_pin $pin] arrival_max_rise] - [leaf_arrival $leaf]}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+    puts [format "Clock: SRAM gate %s %.1f ps from its leaf registers" [[$feed_pin getInst] getName] $offset]
+  }
+  puts [format "Clock: %d SRAM gates, worst offset from their leaf registers %.1f ps" [llength $sram_gates] $worst]
+}
 
 # The scan-enable tree was kept whole through placement. Its slew and load
 # are repaired from here on like any other net.

@@ -15,6 +15,18 @@ set clock_max_sink_slew           55
 set clock_cluster_size            20
 set clock_cluster_diameter        40
 set sram_clock_pin                clk
+
+# Each SRAM's gate drives its clock pin alone; the wrapper's x1 gate gave
+# that pin a slew of 290 ps. The gate may climb this many buffers up the
+# tree to meet the registers beside the SRAM.
+set sram_gate_cell                ICGx5_ASAP7_75t_L
+set sram_gate_climb               4
+
+# A gate still earlier than its registers by more than this (ps) takes a
+# buffer ahead of it, up to this many.
+set sram_gate_tolerance           10
+set sram_gate_delays              3
+set sram_gate_delay_cell          BUFx4_ASAP7_75t_L
 set clock_routing_layers(psa_engine)   M4-M6
 set clock_routing_layers(psa_frontend) M4-M6
 set clock_routing_layers(psa_locator)  M4-M7
