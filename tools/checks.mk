@@ -184,3 +184,21 @@ latency-bad: $(LATENCY_BAD)/obj/Vpsa_latency_tb
 	@$(call run_latency,$(LATENCY_BAD)); \
 	 [ $$passed -eq 0 ] && [ -n "$$worst" ] && [ $$worst -gt $(LATENCY_LIMIT) ] \
 	 && echo "latency-bad: the check failed as expected"
+
+# ----------------------------------------------------------------------------
+# Gating activity
+# ----------------------------------------------------------------------------
+
+# SRAM accesses and clock-gate duty over the workload run that sign-off's
+# power takes, with counters bound into the models and gate wrappers.
+GATING_ACTIVITY := $(CHECKS_DIR)/gating_activity
+
+.PHONY: gating-activity
+
+gating-activity:
+	@mkdir -p $(GATING_ACTIVITY)
+	@timeout $(CHECK_TIMEOUT) $(FOURSTATE_SIM) sim $(CHECK_MODELS) $(CHECK_RTL) $(CHECK_BENCH) checks/gating_activity.sv \
+	  --top psa_tb --top psa_gating_activity --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	  +test=workload < /dev/null > $(GATING_ACTIVITY)/sim.log 2>&1; \
+	 status=$$?; [ $$status -eq 0 ] || { tail -20 $(GATING_ACTIVITY)/sim.log; exit 1; }
+	@$(PYTHON) checks/gating_activity.py $(GATING_ACTIVITY)/sim.log | tee $(GATING_ACTIVITY)/table.txt
