@@ -49,16 +49,16 @@ OWN_CHECKS += layout-results
 
 layout-results:
 	@$(PYTHON) checks/layout_results.py --pending signoff/pending \
-	  $(foreach level,$(LAYOUT_RESULT_LEVELS),$(level)=build/$(level)/final.log)
+	  $(foreach level,$(LAYOUT_RESULT_LEVELS),$(level)=build/$(level)/recover.log)
 
 # A copy of the engine's log with its result turned negative and one router
 # violation. The target passes only if the check fails on it.
 layout-results-bad:
 	@mkdir -p $(CHECKS_DIR)/layout_bad
 	@sed 's/^Final: setup .*/Final: setup -3.0 ps, hold 1.0 ps, router violations 1/' \
-	  build/psa_engine/final.log > $(CHECKS_DIR)/layout_bad/final.log
+	  build/psa_engine/recover.log > $(CHECKS_DIR)/layout_bad/recover.log
 	@$(PYTHON) checks/layout_results.py --pending signoff/pending \
-	  psa_engine=$(CHECKS_DIR)/layout_bad/final.log | tee $(CHECKS_DIR)/layout_bad/check.log; \
+	  psa_engine=$(CHECKS_DIR)/layout_bad/recover.log | tee $(CHECKS_DIR)/layout_bad/check.log; \
 	 [ $${PIPESTATUS[0]} -eq 1 ] \
 	 && grep -q "negative slack, router violations" $(CHECKS_DIR)/layout_bad/check.log \
 	 && echo "layout-results-bad: the check failed as expected"

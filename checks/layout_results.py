@@ -23,7 +23,7 @@ def pending_keys(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", required=True)
-    parser.add_argument("logs", nargs="+", help="LEVEL=final.log")
+    parser.add_argument("logs", nargs="+", help="LEVEL=recover.log")
     args = parser.parse_args()
 
     listed = pending_keys(args.pending)

@@ -68,9 +68,7 @@ if {$setup_slack < $eco_setup_floor($level) || $hold_slack < 0 || $limits > 0 ||
   check_placement -verbose
 }
 
-write_db      $build_dir/final.odb
-write_def     $build_dir/final.def
-write_verilog -remove_cells $physical_cells $build_dir/final.v
+write_db $build_dir/repaired.odb
 
 # ----------------------------------------------------------------------------
 # Reports

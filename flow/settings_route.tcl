@@ -68,3 +68,20 @@ set eco_setup_margin(psa_locator)     50
 set eco_setup_floor(psa_engine)       0
 set eco_setup_floor(psa_frontend)     0
 set eco_setup_floor(psa_locator)      40
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage recovery
+# ----------------------------------------------------------------------------
+
+# Setup and hold slack kept on every path through a cell that recovery
+# moves to a higher threshold, in ps. Sign-off read the partitions 3 to
+# 5 ps better than the layout in run P7, and hold inside a partition reads
+# 4 to 6 ps worse in flat timing than alone. The top enters below its
+# setup margin, so its worst paths keep their cells, and at 10 ps it ended
+# within half a point of the same SLVT share.
+set vt_setup_margin(psa_engine)       10
+set vt_setup_margin(psa_frontend)     10
+set vt_setup_margin(psa_locator)      20
+set vt_hold_margin(psa_engine)        10
+set vt_hold_margin(psa_frontend)      10
+set vt_hold_margin(psa_locator)       10
