@@ -46,12 +46,23 @@ set eco_slew_margin 20
 set port_buffer     BUFx4f_ASAP7_75t_R
 
 
+# A level may take out delay that its routed fast corner does not need.
+set trims {}
+if {[file exists $flow_dir/final_$level.tcl]} {
+  source $flow_dir/final_$level.tcl
+  set trims [fill_hold_delays $fill_hold_margin]
+}
+
 # Only a design that misses its timing, a slew or load limit or a port
-# buffer is touched. Fillers leave room for the new cells, the edited nets
-# are routed again, and the fillers come back.
-if {$setup_slack < $eco_setup_floor($level) || $hold_slack < 0 || $limits > 0 || $bare > 0} {
+# buffer, or has delay to take out, is touched. Fillers leave room for the
+# new cells, the edited nets are routed again, and the fillers come back.
+if {$setup_slack < $eco_setup_floor($level) || $hold_slack < 0 || $limits > 0 || $bare > 0
+    || [dict size $trims]} {
   remove_fillers
   global_route -start_incremental
+  if {[dict size $trims]} {
+    remove_fill_hold_delays $trims
+  }
   buffer_bare_ports $port_buffer
   repair_design_all_modes $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin($level)

@@ -57,6 +57,11 @@ set physical_cells                {DECAP* FILLER* TAPCELL*}
 # Hold margin of the repair on the extracted routes, in ps
 set eco_hold_margin               5
 
+# Hold slack that each fill input of an engine keeps at the fast corner
+# when the top takes out its hold delay cells, in ps: the margin of the
+# hold repair before routing.
+set fill_hold_margin              10
+
 # Setup that the repair on the extracted routes keeps, in ps, and the
 # slack below which it runs. Flat timing counts the top's port delays from
 # the mean clock arrival of every register, about 5 to 8 ps before that of
