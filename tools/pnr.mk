@@ -66,7 +66,9 @@ GROUTE_INPUTS     = $(ROUTE_INPUTS) flow/groute.tcl tools/pnr_groute.tcl tools/p
                     $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
 DROUTE_INPUTS     = $(ROUTE_INPUTS) flow/droute.tcl tools/pnr_droute.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/groute.odb \
                     $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
-FINAL_INPUTS      = $(ROUTE_INPUTS) flow/repair.tcl flow/final.tcl tools/pnr_final.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/routed.odb \
+FINAL_INPUTS      = $(ROUTE_INPUTS) flow/repair.tcl flow/final.tcl $(wildcard flow/final_$*.tcl) tools/pnr_final.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/routed.odb \
+                    $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
+RECOVER_INPUTS    = $(ROUTE_INPUTS) flow/recover.tcl tools/pnr_recover.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/repaired.odb \
                     $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
 
 build/%/floorplan.stamp: FORCE | build/%/synth.v
@@ -81,6 +83,8 @@ build/%/droute.stamp: build/%/groute.odb FORCE
 	$(call stamp,$(DROUTE_INPUTS))
 build/%/final.stamp: build/%/routed.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
+build/%/recover.stamp: build/%/repaired.odb FORCE
+	$(call stamp,$(RECOVER_INPUTS))
 
 build/psa_locator/floorplan.stamp: $(BLOCK_VIEWS)
 
@@ -126,18 +130,24 @@ build/%/routed.odb: build/%/droute.stamp
 	$(call run_pnr,$*,flow/droute.tcl,droute.log,$(PNR_THREADS),slow fast)
 	@grep -h "^worst slack\|^tns\|^Design area\|violations" build/$*/droute.log | tail -8
 
-build/%/final.odb build/%/final.def build/%/final.v &: build/%/final.stamp
+build/%/repaired.odb: build/%/final.stamp
 	$(call run_pnr,$*,flow/final.tcl,final.log,$(PNR_THREADS),slow fast)
 	@grep -h "^worst slack\|^tns\|^Design area\|violations" build/$*/final.log | tail -8
+
+# Threshold-voltage recovery loads the typical corner as well, for its
+# leakage.
+build/%/final.odb build/%/final.def build/%/final.v &: build/%/recover.stamp
+	$(call run_pnr,$*,flow/recover.tcl,recover.log,$(PNR_THREADS),slow fast typical)
+	@grep -h "^slvt_share\|^leakage_typical_\(before\|after\)\|^setup_slow\|^hold_fast\|^swapped\|^router_violations" build/$*/recover.rpt
 
 build/%/placed.def: build/%/placed.odb
 	@test -f $@
 
 # Databases and DEFs are results of their own, kept for the checks and the
 # next stage, never removed as intermediates.
-.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,floorplan placed cts groute routed final,build/$(level)/$(stage).odb) \
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,floorplan placed cts groute routed repaired final,build/$(level)/$(stage).odb) \
               build/$(level)/placed.def build/$(level)/final.def build/$(level)/final.v \
-              $(foreach stage,floorplan place cts groute droute final,build/$(level)/$(stage).stamp))
+              $(foreach stage,floorplan place cts groute droute final recover,build/$(level)/$(stage).stamp))
 
 # ----------------------------------------------------------------------------
 # GDS and pictures
