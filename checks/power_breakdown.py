@@ -100,12 +100,26 @@ def print_table(title, header, lines):
                         for i, cell in enumerate(line)))
 
 
-def breakdown(rows, level_mw, share_pct, top_groups):
+def breakdown(rows, level_mw, partition_mw, share_pct, top_groups):
     by_kind = defaultdict(lambda: defaultdict(float))
     by_unit = defaultdict(lambda: defaultdict(float))
     for row in rows:
         add(by_kind[row["kind"]], row)
         add(by_unit[(unit_of(row["instance"]), row["kind"])], row)
+
+    # The table gives a hardened partition no figures of its own. Sign-off
+    # counts each with its own run's power, which is then what the level's
+    # power leaves over, all of it as the partitions' macro power.
+    if "partition" in by_kind:
+        if level_mw is None or partition_mw is None:
+            raise BreakdownError("a level with partitions needs the report's power_mw and macro_power_mw")
+        cells_w = sum(values["total_w"] for kind, values in by_kind.items() if kind != "partition")
+        left_w = level_mw * 1e-3 - cells_w
+        if abs(left_w * 1e3 - partition_mw) > 0.01 * partition_mw:
+            raise BreakdownError(f"the partitions take {left_w * 1e3:.2f} mW of the level, "
+                                 f"sign-off's macro power is {partition_mw:.2f} mW")
+        by_kind["partition"]["total_w"] = left_w
+        by_kind["partition"]["internal_w"] = left_w
 
     total = defaultdict(float)
     for values in by_kind.values():
@@ -160,6 +174,8 @@ def breakdown(rows, level_mw, share_pct, top_groups):
         print_table(f"Register groups whose clock power is at least {share_pct}% of the level "
                     f"({len(flops)} flops, tree {tree_w * 1e3:.2f} mW, "
                     f"{tree_per_flop * 1e6:.2f} uW a flop)", header, lines[:top_groups])
+        if not lines:
+            print("  none")
 
 
 def main():
@@ -173,14 +189,16 @@ def main():
 
     try:
         level_mw = None
+        partition_mw = None
         if arguments.report:
             report = json.loads(Path(arguments.report).read_text())
             figures = report.get("figures", {})
             if "power_mw" not in figures:
                 raise BreakdownError(f"{arguments.report}: no power_mw")
             level_mw = float(figures["power_mw"])
+            partition_mw = figures.get("macro_power_mw")
         rows = read_instances(arguments.instances, set(arguments.blocks))
-        breakdown(rows, level_mw, arguments.share, arguments.groups)
+        breakdown(rows, level_mw, partition_mw, arguments.share, arguments.groups)
     except (BreakdownError, OSError, json.JSONDecodeError) as error:
         print(f"power_breakdown: {error}", file=sys.stderr)
         return 1
