@@ -110,8 +110,9 @@ and were not repeated.
      - SRAM power from the Liberty, raised to the specification's figure
        where lower; IR drop split 1.0% per partition and 1.5% in the top.
      - Sign-off ``power`` and ``ir`` at each level (run P6). The Liberty
-       figures of every SRAM lie above the specification's, so none is
-       raised.
+       figures of every SRAM lay above the specification's until run P7.
+       With the clock gates of section 5 the 256x128 macros lie below it
+       and are raised (finding G8).
    * - R10
      - With ``cells`` at twice the estimate, sign-off would accept 165,000
        cells in an engine, which this machine cannot sign off.
@@ -417,3 +418,113 @@ a review simulation that is not kept in the repository.
      - note
      - None needed, because ``rst_n`` must meet its minimum length.
      - Top unit bench, group ``reset order``, with a pulse of 100 ps.
+
+5 Review of the clock gates
+===========================
+
+The SRAM and register clock gates of commit 3f9b824 change the RTL after
+freeze. The power breakdown of run P7 (run record P8, section 1) is the
+reason: the SRAMs drew two thirds of each partition's power, clocked in
+every cycle whether read or not. The change was reviewed against the
+specification by a reviewer who had no part in it. Cases were worked
+through the RTL and the layout's timing, and every run of the top's bench
+was simulated on the gated RTL and compared at the ports, cycle by cycle,
+with the RTL before the change, in a review simulation that is not kept
+in the repository. The ports were identical in all twelve runs.
+
+.. list-table:: Findings on the clock gates
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An SRAM gate whose enable arrives a cycle after the access: the
+       macro misses the edge of a read or a write, and a lost fill write
+       leaves stale basis data in the bank.
+     - serious
+     - The gate is enabled by the macro's own chip enable, which the
+       gate's latch takes while the clock is low, so the edge of the
+       access itself passes.
+     - Unit test ``tests/unit/sram_gating`` (28 checks; its copy with the
+       enable through a register fails 18). Planted fault
+       ``g1_sram_gate_shut`` fails the ``basic`` run in the engine's
+       sign-off.
+   * - G2
+     - The first access after a reset. The SRAMs have no reset, and a
+       gate whose latch held an unknown enable through reset could block
+       the first read of data written before it. The weight table is
+       written in reset, so its gate must be open then.
+     - serious
+     - The latch follows the enable in every low phase, so the first
+       enabled cycle opens the gate. The weight table's gate is enabled
+       by reset as well.
+     - Unit test, first access in the cycle after a 128-cycle reset.
+       Bench runs ``core_reset`` and ``reg_reset`` on RTL and netlists
+       (run P8) and the four-state bench. The review found no gate enable
+       unknown after cycle 19 of ``basic``.
+   * - G3
+     - An access in the cycle of a bank swap: the last fill beat of one
+       bank while compute reads start on it, and the other bank's fill
+       starting in the next cycle.
+     - serious
+     - Each bank macro's enable is the OR of its half's fill write and the
+       bank's compute read. Compute reads start at least two cycles after
+       the fill ends.
+     - Unit test, bank swap with reads 0, 1 and 2 cycles after the last
+       beat. Bench run ``workload``.
+   * - G4
+     - Scan shift with the gates closed: an SRAM or a gated register that
+       misses shift edges breaks its chain.
+     - serious
+     - ``test_mode`` drives the test pin of every gate, so every gate is
+       open in test mode.
+     - Scan-shift check through every chain (run P8). Unit test, edge
+       count at every macro in test mode (its copy with the test pin tied
+       low fails).
+   * - G5
+     - A register gate held open or shut.
+     - moderate
+     - Every gated group keeps its own load condition or holds data that
+       is read only after a load in a gated cycle, so a gate held open
+       changes only power. A gate held shut loses loads.
+     - Planted faults ``g2_basis_gate_shut`` (fails ``workload``) and
+       ``g3_lanes_gate_late``, a lanes gate enabled a cycle late (fails
+       ``basic``). Unit test copy with the SRAM gates held open passes.
+   * - G6
+     - The gating check of a gate whose enable comes from a port. The
+       fill beat gate takes ``fill_valid`` at its 350 ps budget, and the
+       gate's clock pin lies about 200 ps ahead of the registers in the
+       tree.
+     - moderate
+     - None needed. The review's extraction of a layout of the gated RTL
+       gave the check +47.7 ps at SS, and the SRAM gates +57 ps or more.
+     - Sign-off timing of both partitions at SS and FF, which times every
+       gate's enable (run P8).
+   * - G7
+     - Eight blocks on eight gated clocks each drove one element of the
+       event queue's capture array, which the top's unit-test lint stops
+       on.
+     - moderate
+     - One capture register in each macro's generate block.
+     - Top unit test, lint step.
+   * - G8
+     - With the gates, the SRAM views give a bank macro 0.88 mW and an
+       event-queue macro 0.24 mW, below the specification's 2.5 mW floor,
+       so power and IR drop would rest on less than the specification
+       takes.
+     - moderate
+     - Each partition's sign-off adds the difference for the
+       least-clocked 256x128 macro to every instance through
+       ``power.macro_mw``. The trace-queue macros draw 2.3 mW or more.
+     - Sign-off ``power`` and ``ir`` of both partitions (run P8).
+   * - G9
+     - In a capture test with ``test_mode`` high, a stuck enable of a gate
+       cannot be seen, because the test pin holds the gate open.
+     - note
+     - None needed. The block has no capture-mode test, and the gates
+       that were there before have the same property.
+     - Not covered.

@@ -302,6 +302,11 @@ functional mode), and the register port's request and acknowledge cross
 through two-stage synchronizers. The top's timing views give the insertion
 delay of both clocks at each corner.
 
+Inside the partitions every SRAM and every register group that is idle in
+most cycles is clocked through a clock gate (specification, section 11).
+``test_mode`` opens every gate, so each SRAM and register sees every shift
+edge. The gates change no port's behaviour in any cycle.
+
 6.2 Port budgets
 ----------------
 

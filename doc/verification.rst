@@ -993,3 +993,44 @@ as expected:
    budget-conformance: FAIL
    budget-conformance-bad: the check failed as expected
 
+
+3.11 Clock gates
+----------------
+
+The SRAM and register clock gates (specification, section 11) change no
+port in any sequence, so the twelve runs of section 3.4 are their main
+test: every run passes on the gated RTL and on the routed netlists. Three
+planted faults in the partitions' sign-off configurations show that the
+bench sees a broken gate. Each is a patch in ``tests/faults/``, and
+sign-off's ``faults`` check plants it in a copy of the project and needs
+the named run to fail.
+
+.. table:: Planted gate faults
+
+   ========================  ===========================================  =============
+   Fault                     Change                                       Fails
+   ========================  ===========================================  =============
+   ``g1_sram_gate_shut``     every 256x128 SRAM gate held shut            ``basic``
+   ``g2_basis_gate_shut``    the engine's basis staging gate held shut    ``workload``
+   ``g3_lanes_gate_late``    the front end's lanes gate enabled from the  ``basic``
+                             first pipeline stage, a cycle late
+   ========================  ===========================================  =============
+
+The unit test ``tests/unit/sram_gating`` compares both SRAM wrappers, two
+basis banks, the trace queue and the event queue with ungated reference
+arrays over random and directed traffic: enables in the cycle of the
+access only, the first access after a 128-cycle reset, bank swaps, and
+shift-like traffic in test mode, where every macro must see every clock
+edge. Its bad run builds five broken copies of the gate, and passes only
+when the copies with the enable through a register, the enable held low,
+the test pin held low, or both, fail, and the copy with the enable held
+high passes, because a gate held open changes only power.
+
+The gates add no mutant survivor in the partitions' draws except one: the
+clock inverted at the input of the slot-1 minimum's gate, which clocks
+that group at the falling edge. Its inputs settle long before that edge
+in a simulation without delays, so no run of the bench can see it, and
+static timing would find the half cycle. The unit test
+``tests/unit/clock_gates`` checks that every output of a gated group
+changes only at a rising edge of ``clk``, and its bad run inverts the
+gate's clock input and must fail.
