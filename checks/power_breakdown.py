@@ -59,7 +59,7 @@ def register_group(name):
     return BIT_INDEX.sub("[*]", name)
 
 
-def read_instances(path, blocks):
+def read_instances(path, blocks, additions):
     rows = []
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle, delimiter="\t")
@@ -70,6 +70,11 @@ def read_instances(path, blocks):
                 values = {field: float(row[field]) for field in FIELDS}
             except (TypeError, ValueError):
                 raise BreakdownError(f"{path}:{line}: unreadable figures")
+            # Sign-off adds power.macro_mw to each instance of a macro after
+            # the table is written, as internal power.
+            if row["cell"] in additions:
+                values["internal_w"] += additions[row["cell"]] * 1e-3
+                values["total_w"] += additions[row["cell"]] * 1e-3
             values["instance"] = row["instance"]
             values["cell"] = row["cell"]
             values["kind"] = kind_of(row["instance"], row["cell"], blocks)
@@ -183,6 +188,8 @@ def main():
     parser.add_argument("instances", help="power/instances.tsv of a sign-off run")
     parser.add_argument("--report", help="report.json of the same run, whose power_mw the sum must match")
     parser.add_argument("--blocks", nargs="*", default=[], help="cell names of hardened partitions")
+    parser.add_argument("--macro-mw", nargs="*", default=[], metavar="CELL=MW",
+                        help="power.macro_mw of the level's configuration, added to each instance")
     parser.add_argument("--share", type=float, default=1.0, help="register groups at or above this percentage")
     parser.add_argument("--groups", type=int, default=40)
     arguments = parser.parse_args()
@@ -197,7 +204,14 @@ def main():
                 raise BreakdownError(f"{arguments.report}: no power_mw")
             level_mw = float(figures["power_mw"])
             partition_mw = figures.get("macro_power_mw")
-        rows = read_instances(arguments.instances, set(arguments.blocks))
+        additions = {}
+        for entry in arguments.macro_mw:
+            cell, _, value = entry.partition("=")
+            try:
+                additions[cell] = float(value)
+            except ValueError:
+                raise BreakdownError(f"--macro-mw {entry}: not CELL=MW")
+        rows = read_instances(arguments.instances, set(arguments.blocks), additions)
         breakdown(rows, level_mw, partition_mw, arguments.share, arguments.groups)
     except (BreakdownError, OSError, json.JSONDecodeError) as error:
         print(f"power_breakdown: {error}", file=sys.stderr)
