@@ -242,33 +242,52 @@ so M8 and M9 carry power only.
 The specification limits the static drop to 2.5% of the supply on each
 rail, shared as 1.0% inside each partition and 1.5% in the top. The limits
 cover the block's own grid, from its supply pins down, so the chip's grid
-above the M9 straps needs a share of its own. The figures of run P6 are
+above the M9 straps needs a share of its own. The figures of run P8 are
 given in the following table. All are estimates, because the SRAM power
-that they rest on comes from the fakeram views.
+that they rest on comes from the fakeram views, raised where lower to the
+specification's floor.
 
-.. table:: Static IR drop, run P6 (estimates)
+.. table:: Static IR drop, run P8 (estimates)
 
    =====================  =====  ===========  ===========  =====================
    Level                  Share  VDD          VSS          Source
    =====================  =====  ===========  ===========  =====================
-   ``psa_locator``        1.5%   0.81%        0.93%        sign-off
-   ``psa_engine``         1.0%   0.43%        0.40%        sign-off
-   ``psa_frontend``       1.0%   0.30%        0.29%        sign-off
-   Top with front end     2.5%   1.10%        1.22%        ``make ir-sum``
-   Top with an engine     2.5%   1.24%        1.33%        ``make ir-sum``
+   ``psa_locator``        1.5%   0.70%        0.74%        sign-off
+   ``psa_engine``         1.0%   0.32%        0.34%        sign-off
+   ``psa_frontend``       1.0%   0.24%        0.29%        sign-off
+   Top with front end     2.5%   0.93%        1.03%        ``make ir-sum``
+   Top with an engine     2.5%   1.01%        1.08%        ``make ir-sum``
    =====================  =====  ===========  ===========  =====================
 
 The summed figure adds each partition's drop to the top's. The worst,
-1.33% on ``VSS`` (9.3 mV), lies under the 2.5% limit.
+1.08% on ``VSS``, lies under the 2.5% limit.
 
 5.3 Power
 ---------
 
-The sign-off power of the whole block on the test workload is 491.3 mW
-(estimate, run P6). Each engine draws 107.3 mW and the front end 49.1 mW
-(estimates). Each SRAM draws 3.9 to 4.2 mW by its Liberty (estimate), above
-the specification's floor of 2.5 mW for ``fakeram_256x128`` and 2.0 mW for
-``fakeram7_64x256``.
+The following table gives each level's power at the typical corner on the
+test workload, and its leakage at the typical corner and at SS, 100 C
+(run P8). The top's figure counts the four engines and the front end at
+their own runs' power, and its leakage is that of its own cells.
+
+.. table:: Power and leakage, run P8 (estimates)
+
+   ================  ==========  ============  ============
+   Level             Power       Leakage, TT   Leakage, SS
+   ================  ==========  ============  ============
+   ``psa_engine``    72.1 mW     2.38 mW       2.71 mW
+   ``psa_frontend``  26.0 mW     1.06 mW       1.20 mW
+   ``psa_locator``   327.7 mW    0.08 mW       0.43 mW
+   ================  ==========  ============  ============
+
+Every SRAM is clocked only in the cycles that read or write it. The SRAM
+figures come from the fakeram views and are estimates: each view charges
+its clock-pin energy on every edge that reaches the macro, and gives one
+typical corner only, so an SRAM's leakage is the same at TT and SS. Where
+gating takes an SRAM below the specification's floor of 2.5 mW for
+``fakeram_256x128`` and 2.0 mW for ``fakeram7_64x256``, the floor is taken,
+for power and IR drop alike. What gating saves in silicon depends on the
+real macro's clock power while idle.
 
 6 Clocks and port budgets
 =========================
@@ -542,7 +561,7 @@ checks that read each view are given in the following table.
 10 Open items
 =============
 
-The items that are open at release 1.1 (run P7) are given in the following
+The items that are open at release 1.2 (run P8) are given in the following
 table.
 
 .. table:: Open items
@@ -550,14 +569,17 @@ table.
    ==============================================  ==============================================
    Item                                            State
    ==============================================  ==============================================
-   Mutants at the top                              23 of 30 caught over all modules, 26 needed;
+   Setup at the top                                -8.0 ps at SS on ``event_data`` into the front
+                                                   end, three endpoints; flat timing -8.1 ps
+   Budget conformance                              4 of 58 groups above their budgets, by 0.7 to
+                                                   13.1 ps
+   Mutants at the top                              24 of 30 caught over all modules, 26 needed;
                                                    17 of 20 in control logic, 14 needed
-   Fill budget of ``u_engine1``                    350.1 ps at the pin against 350 ps
    SRAM timing and power                           from the fakeram views, estimates
    Reset assertion through clear pins              paths not timed (design review, row C5)
    ==============================================  ==============================================
 
 The design as a whole is not signed off. The engine and the front end
-passed their sign-off in run P7, and their release bars in run P6 on the
-same layouts. The top passed every check of its sign-off but the mutant
-bar.
+passed their sign-off and their release bars in run P8. The top passed 28
+checks of its sign-off and failed setup slack, and its mutant bar stays
+open. Its hand-off views come from run P8's routed database.

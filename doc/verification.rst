@@ -729,7 +729,9 @@ section 3.9 and the cycle-exact room check of section 3.3.1.
    Top         23          23          16          16          23, 16      23, 17    
    ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-At the top three attempts left the figure at 23 of 30. The check was given
+With the clock gates, run P8 caught 28 and 17 in the engine, 29 and 20 in
+the front end, and 24 and 17 at the top, whose draw differs from run P7's
+because the RTL changed. At the top three attempts left the figure at 23 of 30. The check was given
 eight times its time (``patience``), and its proof still decided none of
 the survivors. The checks of the first transfer at each port after reset,
 and the cycle-bounded model of the event queue's room, caught none of

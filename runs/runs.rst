@@ -40,6 +40,9 @@ reaches global and detailed routing.
    P7    04b7a79     psa_engine    sign-off     +18.5      0           +10.2  0         0      62.8          7,281
    P7    04b7a79     psa_frontend  sign-off     +27.1      0           +10.6  0         0      64.3          4,843
    P7    04b7a79     psa_locator   sign-off     +17.2      0           +7.3   0         0      83.3          3,465
+   P8    e566cd4     psa_engine    sign-off     +13.5      0           +10.0  0         0      63.1          7,516
+   P8    e566cd4     psa_frontend  sign-off     +14.4      0           +9.7   0         0      64.7          4,918
+   P8    e566cd4     psa_locator   sign-off     -8.0       -0.013      +9.0   0         0      83.4          3,435
    ====  ==========  ============  ===========  =========  ==========  =====  ========  =====  ============  ===================
 
 WNS is for the ``clk`` path group up to run P3. From run P4 on, slack is
@@ -52,6 +55,9 @@ give the other groups and the worst paths. Run P6 is the whole sign-off
 of every level from a clean checkout, after the root reset, the revised
 budgets and the front end's new outline (``runs/p6_closure.rst``). Run P7
 made the top hold its side of every partition budget, with the partitions'
-layouts unchanged (``runs/p7_budgets.rst``). Run P3 was reverted, because
+layouts unchanged (``runs/p7_budgets.rst``). Run P8 added the SRAM and
+register clock gates and threshold-voltage recovery at every level, and
+left the top 8.0 ps short at SS on three port paths (``runs/p8_power.rst``).
+Run P3 was reverted, because
 the floorplan check reported a broken front-end chain, which run P4 traced
 to a fault of the check itself.

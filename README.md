@@ -9,7 +9,7 @@ basis signals, first on a coarse 6 mm grid and then on a 5x5x5 block of the
 `psa_locator`, the front end `psa_frontend` (`u_frontend`) and the engine
 `psa_engine` (`u_engine0` to `u_engine3`), with 80 SRAM macros.
 
-![Routed top level with the partitions as abstracts, run P7](runs/images/p7_psa_locator_routed.png)
+![Routed top level with the partitions as abstracts, run P8](runs/images/p8_psa_locator_routed.png)
 
 The specification, the interface document (ports, formats and registers),
 the design review table, the port budgets and the verification document
@@ -18,107 +18,105 @@ records are in `runs/`.
 
 ## Status
 
-Every level is routed to GDS with no router marker. Run P7, one
-`make signoff` from a clean checkout of commit `04b7a79`, gave
-**SIGNOFF PASS** at the engine and at the front end, as in run P6, and
-SIGNOFF OPEN at the top: 29 checks pass and one, the mutant bar, stays open
-in `signoff/pending`. The top, and with it the design as a whole, is therefore **not
-signed off**. The figures below come from run P7 (record in
-`runs/p7_budgets.rst`) unless a row names another source. Each open item
+Every level is routed to GDS with no router marker. Run P8, one
+`make signoff` from a clean checkout of commit `e566cd4`, gave
+**SIGNOFF PASS** at the engine and at the front end, and both passed the
+release bars (`--release`) on the same layouts. The top gave
+**SIGNOFF FAIL**: 28 checks pass, `slack` misses by 8.0 ps at SS on three
+port paths into the front end, and the mutant bar stays open. The top, and
+with it the design as a whole, is therefore **not signed off**. The
+figures below come from run P8 (record in `runs/p8_power.rst`) unless a
+row names another source; run P7 is the previous release. Each open item
 stands in `signoff/pending` with its figure.
 
-Run P7 makes the top keep its side of every partition budget. The top's
-layout constrains each partition pin from the budget in the partition's
-own constraints, holds the spine registers under the pins they serve and
-brings the partitions' clocks level with its own (port budgets document,
-section 7). `make budget-conformance` checks every pin of every instance
-flat against its budget. The partitions were not changed; their layouts
-are those of run P6 bit for bit.
+Run P8 lowers the power of every level. Every SRAM is clocked only in the
+cycles that read or write it, idle register groups are clocked through
+gates of their own, and a stage after the last repair of each level moves
+cells with slack to higher threshold voltages (specification, sections 11
+and 12; design review, section 5). The SRAM power of the fakeram views is
+raised to the specification's floor of 2.5 mW where gating takes it below.
 
-RTL freeze: the RTL was frozen at commit `395f193`. One change followed,
-for a sign-off report: commit `0a701de` (the top's `constrained` check and
-the flat timing report) synchronizes `rst_n` once at the top and drives
-each partition's `rst_n` pin from a register of its own, so every unit
-leaves reset at the same edge (specification, section 2.3). The
-partitions' port budgets were revised once from the first flat timing
-(port budgets, sections 2, 3 and 6). Run P7 changed no RTL.
+RTL freeze: the RTL was frozen at commit `395f193`. Two changes followed:
+commit `0a701de` synchronizes `rst_n` once at the top (specification,
+section 2.3), and commit `3f9b824` adds the SRAM and register clock gates,
+with the power breakdown of run P7 as the reason (design review,
+section 5). The partitions' port budgets were revised once from the first
+flat timing (port budgets, sections 2, 3 and 6).
 
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 21 ps | setup slack >= 0 | engine +18.5 ps, front end +27.1 ps, top +17.2 ps | sign-off, run P7 |
-| Hold at FF, 8 ps | hold slack >= 0 | engine +10.2 ps, front end +10.6 ps, top +7.3 ps | sign-off, run P7 |
-| Shift mode at 200 MHz | slack >= 0 | met at every level | sign-off, run P7 |
-| Router markers, DRC and LVS | none | 0 markers, DRC and LVS pass at every level | sign-off, run P7 |
-| Static IR drop (estimate: SRAM power from the fakeram views) | 1.0% in a partition, 1.5% in the top | engine 0.45%, front end 0.30%, top 0.94% | sign-off, run P7 |
-| Static IR drop of the levels together | 2.5% per rail | 1.35% at the worst (the top with an engine, VSS) | `make ir-sum`, run P7 |
-| Port registers across the levels | within 5% of the period of the mean | all within at SS, TT and FF, the worst 22.6 ps late (front end at SS) | `make port-skew`, run P7 |
-| Partition budgets, held by the top | every pin within its budget, flat hold > 0 | 57 of 58 groups; `u_engine1` fill channel 350.1 ps against 350 ps | `make budget-conformance`, run P7 |
-| Flat timing, SS and FF, both modes | slack >= 0 (aim +10 ps) | worst setup +5.1 ps at SS (a top port path), worst hold +6.7 ps at FF | `make flat-timing`, run P7 |
-| Engine utilization | 62% | 62.8% (52,698 um2 die, goal at most 53,570) | sign-off, run P7 |
-| Front-end utilization | 64% | 64.3% (25,222 um2 die, goal at most 25,310) | sign-off, run P7 |
-| Die aspect of the top | 4:1 | 4.000 (1073.5 x 268.4 um, 288,111 um2, goal at most 288,200) | sign-off, run P7 |
-| SLVT share at each level | <= 32% | engine 10.6%, front end 7.0%, top 29.9% of routed cells | `make slvt-share`, run P7 |
-| Fine-request latency | <= 10 cycles | 10 at the worst of 175 collision patterns | `make latency`, run P7 |
-| Core cycles per search (`FIGURE search_cycles`) | <= 700 | 255 | bench `+test=workload` |
-| Fill data toggle per bank and macro | 100% | 100.00% of 7,880 bits | `make fill-toggle`, run P7 |
-| Mutants caught, all modules | 26 of 30 | engine 28, front end 29, top 23 | sign-off, run P7 |
-| Mutants caught, control logic | 14 of 20 | engine 17, front end 20, top 17 | sign-off, run P7 |
-| Scan shift through every chain | every chain | 27 chains at three levels shift | `make scan-shift`, run P7 |
-| Four-state reset | no unknown output | outputs defined at the specification's edges from an unknown start, and the whole bench passes in four states | `make fourstate bench-fourstate`, run P7 |
-| Equivalence of routed netlists | equal | all three levels equal to their RTL | sign-off, run P7 |
-| Hand-off views | every view of every level | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC; pins agree | `make views`, run P7 |
-| CI (`.ci/run`) | 30 minutes | 19 steps passed in 1,802 s, at commit 9130dc8, while run P7 used the machine | CI dry run |
+| Target (specification or power work) | Limit | Run P7 | Run P8 | Source |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 21 ps | setup slack >= 0 | engine +18.5, front end +27.1, top +17.2 ps | engine +13.5, front end +14.4, top **-8.0 ps** | sign-off |
+| Hold at FF, 8 ps | hold slack >= 0 | engine +10.2, front end +10.6, top +7.3 ps | engine +10.0, front end +9.7, top +9.0 ps | sign-off |
+| Power at the typical corner, workload (estimate) | engine <= 92, front end <= 37, top <= 422 mW | 108.5, 49.2, 496.5 mW | 72.1, 26.0, 327.7 mW | sign-off |
+| Leakage at TT (estimate) | lower than run P7 | engine 2.39, front end 1.06, top's own 0.11 mW | 2.38, 1.06, 0.08 mW | sign-off |
+| Leakage at SS, 100 C (estimate) | lower than run P7 | engine 2.74, front end 1.21, top's own 0.53 mW | 2.71, 1.20, 0.43 mW | recovery stage report |
+| SLVT share | <= 32% at each level, <= 20% at the top | 10.6%, 7.0%, 29.9% | 4.9%, 3.5%, 16.4% | `make slvt-share` |
+| Shift mode at 200 MHz | slack >= 0 | met at every level | met at every level | sign-off |
+| Router markers, DRC and LVS | none | 0, pass | 0, pass at every level | sign-off |
+| Static IR drop (estimate, SRAMs at the specification's floor) | 1.0% in a partition, 1.5% in the top | 0.45%, 0.30%, 0.94% | 0.34%, 0.29%, 0.74% | sign-off |
+| Static IR drop of the levels together | 2.5% per rail | 1.35% | 1.08% (the top with an engine, VSS) | `make ir-sum` |
+| Port registers across the levels | within 5% of the period of the mean | worst 22.6 ps | all within at SS, TT and FF | `make port-skew` |
+| Partition budgets, held by the top | every pin within its budget | 57 of 58 groups | **54 of 58** (not run in P8, see record) | `make budget-conformance` |
+| Flat timing, SS and FF, both modes | slack >= 0 | +5.1 ps setup, +6.7 ps hold | **-8.1 ps** setup, +8.5 ps hold | `make flat-timing` |
+| Engine utilization | 62% | 62.8% | 63.1% (52,803 um2, goal at most 53,570) | sign-off |
+| Front-end utilization | 64% | 64.3% | 64.7% (25,163 um2, goal at most 25,310) | sign-off |
+| Die aspect of the top | 4:1 | 4.000 | 4.000 (1073.5 x 268.4 um) | sign-off |
+| Fine-request latency | <= 10 cycles | 10 | 10 at the worst of 175 collision patterns | `make latency` |
+| Core cycles per search (`FIGURE search_cycles`) | <= 700 | 255 | 255 | bench `+test=workload` |
+| Fill data toggle per bank and macro | 100% | 100.00% of 7,880 bits | see run record | `make fill-toggle` |
+| Mutants caught, all modules | 26 of 30 | engine 28, front end 29, top 23 | engine 28, front end 29, top 24 | sign-off |
+| Mutants caught, control logic | 14 of 20 | 17, 20, 17 | 17, 20, 17 | sign-off |
+| Scan shift through every chain | every chain | 27 chains shift | every chain at three levels shifts | `make scan-shift` |
+| Four-state reset | no unknown output | pass | pass, and 0 of 12 bench runs failed in four states | `make fourstate bench-fourstate` |
+| Equivalence of routed netlists | equal | equal | all three levels equal to their RTL | sign-off |
+| Hand-off views | every view of every level | pass | pass | `make views` |
+| CI (`.ci/run`) | 30 minutes | 1,802 s (commit 9130dc8) | see closing record | CI dry run |
 
-Synthesized cells: engine 42,341, front end 27,638, top 13,822, all levels together 210,247. `LANES`
+Synthesized cells: engine 43,037, front end 27,106, top 13,822. `LANES`
 is 32. Synthesis of the engine gave 26,140 cells at 16 lanes, 32,057 at 24
 and 36,286 at 32 (first synthesis, commit c20b640), so 32 is the value
-nearest the plan's 55,000. The engine stays well under that estimate even
-at 32 lanes; it is neither padded nor cut. Twelve lanes are not used,
-because they would leave no margin on the array's demand.
+nearest the plan's 55,000. Twelve lanes are not used, because they would
+leave no margin on the array's demand.
 
 What is closed:
 
-* Whole sign-off of the engine and of the front end (SIGNOFF PASS in run
-  P7, as in run P6, where both passed the release bars too).
-* At the top: every check but the mutant bar, in run P7.
-* The top holds its side of the partition budgets: 57 of the 58 port
-  groups, taken at the pin for every instance, lie within their budgets
-  (26 lay above them in run P6), and flat hold is positive at FF.
-* Flat timing closes at SS and FF in both modes.
-* The bench reaches every fill bit at both values in every bank and macro,
-  and checks `event_ready` against a cycle-exact model of the queue room
-  (interface document, section 9). This caught the engine's fill-bit
-  survivor and one control-logic survivor at the top.
+* Whole sign-off of the engine and of the front end, with the release bars
+  (run P8).
+* Every power target of the power work: the engine at 72.1 mW, the front
+  end at 26.0 mW and the top at 327.7 mW (33%, 47% and 34% below run P7),
+  the top at 16.4% SLVT, and leakage lower at every level at TT and SS.
+* The SRAMs are clocked only when accessed, and the idle register groups
+  through gates; the bench, the planted gate faults and two unit tests
+  show that no access is lost (verification document, section 3.11).
 
 What is open:
 
-* Mutants at the top: 23 of 30 over all modules, against 26 (17 of 20 in
-  control logic). Four attempts left the figure at 23; the survivors
-  change no port in any sequence that the bench can drive (verification
-  document, section 3.8). The top is therefore **not signed off**.
-* Budget conformance: the fill channel of `u_engine1` lies 0.1 ps above its
-  350 ps budget at the pin. The top's 285 ps port budget leaves 65 ps for
-  the port buffer and the hold delay that the engine's fill registers need
-  at FF (`signoff/pending`, row `budget-conformance`).
-* Flat setup ends at +5.1 ps, short of the +10 ps aimed at, on the result
-  queue's read to the `result_data` ports, a path of the top alone that
-  the top's own sign-off meets with +17.2 ps (`runs/p7_budgets.rst`).
+* The top's setup slack: -8.0 ps at SS on three paths from `event_data`
+  into the front end, which the top's last hold repair padded with delay
+  cells. Flat timing fails on the same paths (-8.1 ps), and four budget
+  groups lie 0.7 to 13.1 ps above their budgets. Three attempts on the
+  routed top did not close it within the SLVT target (`runs/p8_power.rst`,
+  section 5). These were closed or nearly so in run P7.
+* Mutants at the top: 24 of 30 over all modules, against 26 (17 of 20 in
+  control logic). The survivors change no port in any sequence that the
+  bench can drive (verification document, section 3.8).
 * Figures that rest on the fakeram views (SRAM timing, power and IR drop)
-  are estimates, and the reset's assertion paths through the
+  are estimates, and what gating saves in silicon depends on the real
+  macro's clock power while idle. The reset's assertion paths through the
   synchronizers' clear pins are not timed (design review, row C5).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is tagged `v1.1` on the commit whose README and run record
-describe run P7; run P7 built commit `04b7a79`, and the later commits
-change only the documents, `signoff/pending` and CI's thread count. The
-partitions are those of release 1.0 (`v1.0`, commit `0d33c10`), bit for
-bit, and both signed off again in run P7. The top is **not signed off**
-(SIGNOFF OPEN on the mutant bar), so no release run was made at it, and
-one budget group misses by 0.1 ps. Its hand-off views come from run P7's
-routed database. `make views` writes every level's views into
-`build/views/`, and the integration notes (`doc/integration.rst`) give
-outline, pins, neighbours, power, clocks, budgets, resets and scan.
+Release 1.2 is the commit whose README and run record describe run P8,
+which built commit `e566cd4`; the later commits change only the documents,
+`signoff/pending`, the gate unit test and the power breakdown script. The
+partitions signed off and passed the release bars in run P8. The top is
+**not signed off** (SIGNOFF FAIL on setup slack, and the mutant bar open),
+so its hand-off views come from run P8's routed database with that miss.
+Release 1.1 is tagged `v1.1` (run P7). `make views` writes every level's
+views into `build/views/`, and the integration notes
+(`doc/integration.rst`) give outline, pins, neighbours, power, clocks,
+budgets, resets and scan.
 
 ## Use
 
