@@ -270,6 +270,9 @@ The other checks of release 1.1 gave the following in run P8.
    SLVT share (limit 32%)           4.86% / 3.51% / 16.44%                      10.6 / 7.0 /
                                                                                 29.9%
    Hand-off views                   pass                                        pass
+   Fill data toggle                 100.00% of 7,880 bits                       100.00%
+   Port skew across the levels      pass at SS, TT and FF                       pass
+   Layout results                   pass at every level                         pass
    ===============================  ==========================================  ==============
 
 The planted gate faults failed their named runs in the partitions'

@@ -63,7 +63,7 @@ flat timing (port budgets, sections 2, 3 and 6).
 | Die aspect of the top | 4:1 | 4.000 | 4.000 (1073.5 x 268.4 um) | sign-off |
 | Fine-request latency | <= 10 cycles | 10 | 10 at the worst of 175 collision patterns | `make latency` |
 | Core cycles per search (`FIGURE search_cycles`) | <= 700 | 255 | 255 | bench `+test=workload` |
-| Fill data toggle per bank and macro | 100% | 100.00% of 7,880 bits | see run record | `make fill-toggle` |
+| Fill data toggle per bank and macro | 100% | 100.00% of 7,880 bits | 100.00% of 7,880 bits | `make fill-toggle` |
 | Mutants caught, all modules | 26 of 30 | engine 28, front end 29, top 23 | engine 28, front end 29, top 24 | sign-off |
 | Mutants caught, control logic | 14 of 20 | 17, 20, 17 | 17, 20, 17 | sign-off |
 | Scan shift through every chain | every chain | 27 chains shift | every chain at three levels shifts | `make scan-shift` |
