@@ -70,7 +70,7 @@ flat timing (port budgets, sections 2, 3 and 6).
 | Four-state reset | no unknown output | pass | pass, and 0 of 12 bench runs failed in four states | `make fourstate bench-fourstate` |
 | Equivalence of routed netlists | equal | equal | all three levels equal to their RTL | sign-off |
 | Hand-off views | every view of every level | pass | pass | `make views` |
-| CI (`.ci/run`) | 30 minutes | 1,802 s (commit 9130dc8) | see closing record | CI dry run |
+| CI (`.ci/run`) | 30 minutes | 1,802 s (commit 9130dc8) | 19 steps passed in 1,737 s (commit 7fe64c7, an empty HOME, while the end of run P8 used the machine) | CI dry run |
 
 Synthesized cells: engine 43,037, front end 27,106, top 13,822. `LANES`
 is 32. Synthesis of the engine gave 26,140 cells at 16 lanes, 32,057 at 24
