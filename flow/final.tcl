@@ -46,8 +46,10 @@ set eco_slew_margin 20
 set port_buffer     BUFx4f_ASAP7_75t_R
 
 
-# A level may take out delay that its routed fast corner does not need.
+# A level may take out delay that its routed fast corner does not need,
+# and give hold repair options of its own.
 set trims {}
+set eco_hold_options {}
 if {[file exists $flow_dir/final_$level.tcl]} {
   source $flow_dir/final_$level.tcl
   set trims [fill_hold_delays $fill_hold_margin]
@@ -66,7 +68,7 @@ if {$setup_slack < $eco_setup_floor($level) || $hold_slack < 0 || $limits > 0 ||
   buffer_bare_ports $port_buffer
   repair_design_all_modes $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin($level)
-  repair_timing -hold  -hold_margin  $eco_hold_margin
+  repair_timing -hold  -hold_margin  $eco_hold_margin {*}$eco_hold_options
   detailed_placement
   global_route -end_incremental
   detailed_route \

@@ -2,6 +2,18 @@
 # final_psa_locator.tcl : hold delays on the fill inputs, sized at FF
 # ============================================================================
 
+# Hold repair pads only the ends that miss its margin. By default it also
+# keeps slack in hand at ends that meet it: on run P8's top that turned the
+# port buffers of the front end's event inputs from BUFx2 into HB1xp67
+# delay cells at ends that met hold at FF with 27 ps to spare, and spent
+# 38 ps of their setup slack at SS (run record P9, section 3).
+set eco_hold_options {-hold_missed_only}
+
+# The top's hold in sign-off follows its own layout's to within a few ps
+# at FF, so its last repair aims at 8 ps of hold, over the 5 ps of the
+# partitions' ECO, to keep its worst hold above run P7's 6.7 ps.
+set eco_hold_margin 8
+
 # Hold repair sizes the delay ahead of each fill pin of an engine before
 # the routes are known, and the routed fast corner often needs less. On
 # each fill input the delay cells that hold repair put there are taken out,
