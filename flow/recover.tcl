@@ -118,7 +118,8 @@ record hold_margin  $hold_margin ps
 # ----------------------------------------------------------------------------
 
 # Cells on a path to or from a port, or a partition pin with a budget at
-# the top, keep their masters. Timed flat, the partitions' input paths
+# the top, keep their masters, unless the level gives them a margin of
+# their own (below). Timed flat, the partitions' input paths
 # read up to 57 ps worse than alone, where the top drives them with slower
 # slews than the SDC's driving cell. The top's paths to the pins, held
 # 20 ps inside their budgets in its own timing, ended up to 23 ps past
@@ -140,6 +141,14 @@ foreach cell [concat [get_fanout -from $from -only_cells] [get_fanin -to $to -on
   set on_port([get_full_name $cell]) 1
 }
 
+# A level whose layout times its ports and partition pins as sign-off and
+# flat timing do may give those cells a wider setup margin of their own
+# instead; they then become candidates like the others.
+set port_margin [expr {[info exists vt_port_margin($level)] ? $vt_port_margin($level) : ""}]
+if {$port_margin ne ""} {
+  record port_margin $port_margin ps
+}
+
 # Combinational cells below RVT. Registers keep their masters, since a
 # new clock pin load moves the register nearest the mean clock arrival,
 # and the top's port paths moved by up to 14 ps in flat timing when it
@@ -149,7 +158,8 @@ set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]
-      || [threshold $master_name] ni {SL L} || [info exists on_port([$inst getName])]} {
+      || [threshold $master_name] ni {SL L}
+      || ([info exists on_port([$inst getName])] && $port_margin eq "")} {
     continue
   }
   set cell [sta::find_instance [$inst getName]]
@@ -166,6 +176,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {!$clock} {
     lappend candidates $cell
     set cell_pins($cell) $pins
+    set cell_margin($cell) [expr {[info exists on_port([$inst getName])] ? $port_margin : $setup_margin}]
   }
 }
 record port_cells [array size on_port]
@@ -215,14 +226,14 @@ proc reach {cell} {
 
 # Cells of the batch with a pin that has lost slack to below a margin
 proc failing {cells} {
-  global reach_pins before setup_margin hold_margin
+  global reach_pins before cell_margin hold_margin
   set misses {}
   foreach cell $cells {
     foreach pin $reach_pins($cell) {
       set setup [get_property $pin slack_max]
       set hold  [get_property $pin slack_min]
       lassign $before($pin) setup_before hold_before
-      if {($setup < $setup_margin && $setup < $setup_before - 0.001)
+      if {($setup < $cell_margin($cell) && $setup < $setup_before - 0.001)
           || ($hold < $hold_margin && $hold < $hold_before - 0.001)} {
         lappend misses $cell
         break
@@ -307,7 +318,7 @@ proc on_nets {cells pin_names} {
 set recover_steps {160 80 40 20 10 5 2 0}
 
 proc swap_pass {from to} {
-  global candidates recover_steps setup_margin hold_margin setup_floor hold_floor
+  global candidates recover_steps cell_margin hold_margin setup_floor hold_floor
   global original reach_pins before
   set db [ord::get_db]
   set pending {}
@@ -332,7 +343,7 @@ proc swap_pass {from to} {
     set batch {}
     foreach cell $pending {
       lassign [cell_slacks $cell] setup hold
-      if {$setup >= $setup_margin + $step && $hold >= $hold_margin} {
+      if {$setup >= $cell_margin($cell) + $step && $hold >= $hold_margin} {
         lappend batch [list $cell $setup]
       }
     }

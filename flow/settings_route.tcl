@@ -83,10 +83,20 @@ set eco_setup_floor(psa_locator)      40
 # 5 ps better than the layout in run P7, and hold inside a partition reads
 # 4 to 6 ps worse in flat timing than alone. The top enters below its
 # setup margin, so its worst paths keep their cells, and at 10 ps it ended
-# within half a point of the same SLVT share.
+# within half a point of the same SLVT share. The top kept 20 ps while its
+# layout counted the port delays from its own mean alone; its layout
+# constraints now count them as flat timing does too, and 15 ps keeps its
+# share under 20%.
 set vt_setup_margin(psa_engine)       10
 set vt_setup_margin(psa_frontend)     10
-set vt_setup_margin(psa_locator)      20
+set vt_setup_margin(psa_locator)      15
 set vt_hold_margin(psa_engine)        10
 set vt_hold_margin(psa_frontend)      10
 set vt_hold_margin(psa_locator)       10
+
+# The top's cells on paths to or from its ports and partition pins may move
+# too, where those paths keep this setup margin: twice the top's, for the
+# few ps by which sign-off's extraction and flat timing can read such paths
+# worse than the layout (run record P9, section 3). The partitions' port
+# cells keep their masters.
+set vt_port_margin(psa_locator)       30
