@@ -159,3 +159,69 @@ budget-conformance-bad:
 	 status=$$?; cat $(BUDGET_BAD)/check.log; \
 	 [ $$status -ne 0 ] && grep -q "^budget-conformance: func: u_engine[0-3] search_\* (in) at search_" $(BUDGET_BAD)/check.log \
 	 && echo "budget-conformance-bad: the check failed as expected"
+
+# ----------------------------------------------------------------------------
+# Terms of the top's partition-pin paths
+# ----------------------------------------------------------------------------
+
+# A report, not a check: the paths of the front end's event inputs that
+# run P8 missed, and the worst pin of four budget groups as the budget
+# conformance report names it, timed as sign-off times the top (one
+# openroad session a corner on sign-off's database and parasitics) and as
+# the top's last layout stages time it (laypnr on the final database with
+# the layout's extraction and constraints), with the terms of each path
+# side by side (checks/path_terms.py). Needs the top's sign-off run and
+# the budget conformance report.
+TERMS_DIR       ?= build/terms
+TERMS_LABEL     ?= this
+TERMS_TOOL      ?= openroad
+TERMS_EVENTS    := event_data[98] event_data[71] event_data[56]
+TERMS_GROUPS    := u_engine3:search_ u_engine1:fill_ u_engine2:cfg_ u_frontend:event_
+
+.PHONY: path-terms path-terms-bad
+
+# $(1) folder of the logs
+define terms_sessions
+	mkdir -p $(1); \
+	paths=""; \
+	for port in $(TERMS_EVENTS); do \
+	  paths="$$paths $$(echo $$port | tr -d '[]_' | sed 's/eventdata/event/') $$port u_frontend/$$port"; \
+	done; \
+	for group in $(TERMS_GROUPS); do \
+	  instance=$${group%%:*}; prefix=$${group#*:}; \
+	  pin=$$(awk -v instance=$$instance -v prefix="$$prefix" \
+	    '/^func mode/ { inside = 1 } /^shift mode/ { inside = 0 } \
+	     inside && $$1 == instance && $$2 == prefix "*" && $$3 == "in" { print $$8; exit }' $(FLAT_DIR)/budgets.txt); \
+	  [ -n "$$pin" ] || { echo "path-terms: no worst pin of $$instance $$prefix* in $(FLAT_DIR)/budgets.txt"; exit 1; }; \
+	  paths="$$paths $${prefix%_} - $$instance/$$pin"; \
+	done; \
+	echo "$$paths" > $(1)/paths.txt; \
+	for corner in SS TT FF; do \
+	  TERMS_CORNER=$$corner TERMS_BUILD=$(CURDIR)/build TERMS_ROOT=$(CURDIR) \
+	  TERMS_SIGNOFF=$(CURDIR)/build/psa_locator/signoff TERMS_PATHS="$$paths" \
+	    timeout $(FLAT_TIMEOUT) $(TERMS_TOOL) -no_splash -exit checks/path_terms_signoff.tcl \
+	    > $(1)/terms_$$corner.log 2>&1 || { echo "path-terms: the $$corner session failed, see $(1)/terms_$$corner.log"; exit 1; }; \
+	done; \
+	$(call pnr_env,psa_locator) BUILD_DIR=$(CURDIR)/$(1)/scratch CORNERS="slow fast" \
+	  TERMS_ROOT=$(CURDIR) TERMS_ODB=$(CURDIR)/build/psa_locator/final.odb \
+	  TERMS_HOOK=$(CURDIR)/tools/pnr_corners.tcl TERMS_PATHS="$$paths" \
+	  timeout $(FLAT_TIMEOUT) $(PNR_TOOL) -threads $(FLAT_THREADS) -exit checks/path_terms_layout.tcl \
+	  > $(1)/layout.log 2>&1 || { echo "path-terms: the layout session failed, see $(1)/layout.log"; exit 1; }
+endef
+
+path-terms:
+	@$(call terms_sessions,$(TERMS_DIR))
+	@$(PYTHON) checks/path_terms.py --run $(TERMS_LABEL)=$(TERMS_DIR) --report $(TERMS_DIR)/report.txt
+
+# The report's reader on a copy of the logs whose slow-corner log is cut
+# in the middle of a path. It passes only if the reader then fails and
+# names that log.
+path-terms-bad:
+	@rm -rf $(TERMS_DIR)/bad; mkdir -p $(TERMS_DIR)/bad
+	@for file in terms_TT.log terms_FF.log layout.log; do cp $(TERMS_DIR)/$$file $(TERMS_DIR)/bad/; done
+	@awk '/^TERMS end/ && ++ends == 2 { exit } { print }' $(TERMS_DIR)/terms_SS.log > $(TERMS_DIR)/bad/terms_SS.log
+	@$(PYTHON) checks/path_terms.py --run bad=$(TERMS_DIR)/bad --report $(TERMS_DIR)/bad/report.txt \
+	   > $(TERMS_DIR)/bad/check.log 2>&1; \
+	 status=$$?; cat $(TERMS_DIR)/bad/check.log; \
+	 [ $$status -ne 0 ] && grep -q "terms_SS.log" $(TERMS_DIR)/bad/check.log \
+	 && echo "path-terms-bad: the reader failed as expected"
