@@ -40,7 +40,9 @@ slvt-share-bad:
 # ----------------------------------------------------------------------------
 
 # Negative slack or a router violation at any routed level fails, unless
-# signoff/pending lists it.
+# signoff/pending lists it: sign-off's slack or routing item of the level,
+# or, for slack in the layout's own timing alone, a row of its own
+# (layout-results:LEVEL).
 LAYOUT_RESULT_LEVELS := psa_engine psa_frontend psa_locator
 
 .PHONY: layout-results layout-results-bad

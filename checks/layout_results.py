@@ -28,6 +28,7 @@ def main():
 
     listed = pending_keys(args.pending)
     failed = 0
+    opened = 0
     for entry in args.logs:
         level, _, log = entry.partition("=")
         path = Path(log)
@@ -46,16 +47,30 @@ def main():
         hold = float(hold)
         violations = int(violations)
         faults = []
-        if (setup < 0 or hold < 0) and f"{level}:slack" not in listed:
-            faults.append("negative slack")
-        if violations > 0 and f"{level}:routing" not in listed:
-            faults.append("router violations")
-        verdict = "FAIL: " + ", ".join(faults) if faults else "PASS"
+        waived = []
+        if setup < 0 or hold < 0:
+            if f"{level}:slack" in listed or f"layout-results:{level}" in listed:
+                waived.append("negative slack")
+            else:
+                faults.append("negative slack")
+        if violations > 0:
+            if f"{level}:routing" in listed:
+                waived.append("router violations")
+            else:
+                faults.append("router violations")
+        if faults:
+            verdict = "FAIL: " + ", ".join(faults)
+        elif waived:
+            verdict = "open, listed in the pending list: " + ", ".join(waived)
+        else:
+            verdict = "PASS"
         print(f"{level:14s} setup {setup:7.1f} ps  hold {hold:7.1f} ps  "
               f"violations {violations:5d}  {verdict}")
         failed += bool(faults)
+        opened += bool(waived) and not faults
 
-    print(f"layout results: {len(args.logs) - failed} passed, {failed} failed")
+    print(f"layout results: {len(args.logs) - failed - opened} passed, {opened} open and listed, "
+          f"{failed} failed")
     return 1 if failed else 0
 
 
