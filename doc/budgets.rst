@@ -286,25 +286,35 @@ its side of every partition budget, and flat timing checks both sides.
 The top's layout reads its functional constraints and, in
 ``constraints/psa_locator.budgets.sdc``, each partition's own functional
 constraints, from which it takes the port delays, the period and the
-setup uncertainty. Each partition input becomes an output delay on the
-instance's pin, and each partition output an input delay, so that an
-input must reach the pin within its budget and an output leaves the budget
-after the pin, both counted from the register from which the top's own
-port delays count. The top's clock tree brings each partition's registers
-within half a buffer of that register's time (section 7.1). The layout
-sets these delays again once each stage has estimated its parasitics, so
-placement, the repairs after the tree and after global routing, and the
-last repair on the extracted routes all see them. A pin with no arc to the
-partition's clock in its timing view (a tied or unread bit) has no budget
-to hold.
+setup uncertainty. From run P9 each side counts as the budget conformance
+check of section 7.2 measures it, from the partition's own mean register
+arrival at SS: the arrival of the clock at the instance's clock pin in the
+top, plus the mean inside that the partition's layout writes beside its
+timing views.
 
-The reference pin gives an input's capture the early arrival of the
-register and an output's launch the late one, so both figures take off the
-spread between them at the slow corner. A path from a spine register
-shares part of the tree with the reference, which is credited back to it,
-so the layout reads such a path up to about 10 ps kinder than flat timing;
-a path from a port shares none. The fast corner meets the same delays with
-room to spare, since every delay is shorter there.
+* Each partition input becomes an output delay on the instance's pin,
+  counted from the clock's edge with no reference pin, so that an input
+  must reach the pin within its budget after that mean and no path takes
+  credit for a clock path shared with a reference register. Such a delay
+  takes the place of the timing view's own setup check at the pin in the
+  layout's timer, while sign-off reads the view and no budget. The layout
+  therefore takes the budget off each input, reads the view's required
+  time at SS, and sets back the tighter of the two, with the layout's
+  8 ps correlation margin on the view's side.
+* Each partition output becomes an input delay on the pin, counted from
+  the register from which the top's port delays count, so that it follows
+  the clock at every corner, and moved later by what the partition's early
+  mean lies after that register's early arrival at SS.
+
+The layout sets these delays again once each stage has estimated or
+extracted its parasitics, so placement, the repairs after the tree and
+after global routing, and the last repair on the extracted routes all see
+them. A pin with no arc to the partition's clock in its timing view (a
+tied or unread bit) has no budget to hold. Until run P8 both sides counted
+from the top's reference register: a spine path to an input then took up
+to 72 ps of reconvergence credit, and the layout read the view only where
+the budget was not set, which left run P8's top 8.0 ps short in sign-off
+(run record P9, section 2).
 
 7.1 Placement and clock
 -----------------------

@@ -202,9 +202,10 @@ reference model.
 3 Changes from the layout runs
 ==============================
 
-The first runs to GDS led to two changes of the architecture. Each was
-worked through its failing case as the findings above, and each row gives
-the run that found it.
+The first runs to GDS led to two changes of the architecture, and the
+power work to a change of the top's layout constraints. Each was worked
+through its failing case as the findings above, and each row gives the
+run that found it.
 
 .. list-table:: Changes after the first layout runs
    :header-rows: 1
@@ -239,6 +240,25 @@ the run that found it.
        ``psa_test_mux``, which the case value of ``test_mode`` cuts.
      - Sign-off crossing check at each level, and the equivalence of each
        routed netlist with ``test_mode`` left free (run P6).
+   * - L3
+     - After the power work the top missed setup by 8.0 ps at SS on three
+       event inputs of the front end (run P8). Its last hold repair had
+       padded them with 41 ps of delay at SS, and its layout could not see
+       the cost: an output delay holding the front end's budget on each
+       pin took the place of the timing view's setup check there, the
+       budgets counted from a reference register with up to 72 ps of
+       reconvergence credit, and the port delays counted from a register
+       chosen before the wires were known.
+     - serious
+     - The top's layout holds each budget from the partition's own mean
+       register arrival with no credit, takes the tighter of the budget
+       and the view's check, counts the port delays again after each
+       extraction as sign-off and flat timing do, and keeps an 8 ps setup
+       margin on ports and views; its last hold repair pads only ends that
+       miss (run record P9, section 3).
+     - The top's sign-off ``slack``, ``make flat-timing`` and ``make
+       budget-conformance`` (run P9), and the path terms report of each
+       run (``make path-terms``).
 
 4 Review of the reset distribution
 ==================================

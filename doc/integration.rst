@@ -561,7 +561,7 @@ checks that read each view are given in the following table.
 10 Open items
 =============
 
-The items that are open at release 1.2 (run P8) are given in the following
+The items that are open at release 1.2 (run P9) are given in the following
 table.
 
 .. table:: Open items
@@ -569,10 +569,10 @@ table.
    ==============================================  ==============================================
    Item                                            State
    ==============================================  ==============================================
-   Setup at the top                                -8.0 ps at SS on ``event_data`` into the front
-                                                   end, three endpoints; flat timing -8.1 ps
-   Budget conformance                              4 of 58 groups above their budgets, by 0.7 to
-                                                   13.1 ps
+   Port skew across the levels                     30 top registers up to 38.9 ps after the mean
+                                                   at SS, window 35.7 ps
+   The top's own layout figures                    -11.2 / -0.9 ps with the layout's margins;
+                                                   sign-off +11.8 / +8.3 ps
    Mutants at the top                              24 of 30 caught over all modules, 26 needed;
                                                    17 of 20 in control logic, 14 needed
    SRAM timing and power                           from the fakeram views, estimates
@@ -580,6 +580,8 @@ table.
    ==============================================  ==============================================
 
 The design as a whole is not signed off. The engine and the front end
-passed their sign-off and their release bars in run P8. The top passed 28
-checks of its sign-off and failed setup slack, and its mutant bar stays
-open. Its hand-off views come from run P8's routed database.
+passed their sign-off and their release bars in run P9. The top passed 29
+checks of its sign-off, setup and hold slack among them (+11.8 / +8.3 ps),
+flat timing (+12.4 / +8.4 ps) and budget conformance (58 of 58 groups);
+its mutant bar stays open. Its hand-off views come from run P9's routed
+database.

@@ -43,6 +43,9 @@ reaches global and detailed routing.
    P8    e566cd4     psa_engine    sign-off     +13.5      0           +10.0  0         0      63.1          7,516
    P8    e566cd4     psa_frontend  sign-off     +14.4      0           +9.7   0         0      64.7          4,918
    P8    e566cd4     psa_locator   sign-off     -8.0       -0.013      +9.0   0         0      83.4          3,435
+   P9    062af29     psa_engine    sign-off     +13.5      0           +10.0  0         0      63.1          7,516
+   P9    062af29     psa_frontend  sign-off     +14.4      0           +9.7   0         0      64.7          4,918
+   P9    062af29     psa_locator   sign-off     +11.8      0           +8.3   0         0      83.4          3,462
    ====  ==========  ============  ===========  =========  ==========  =====  ========  =====  ============  ===================
 
 WNS is for the ``clk`` path group up to run P3. From run P4 on, slack is
@@ -58,6 +61,8 @@ made the top hold its side of every partition budget, with the partitions'
 layouts unchanged (``runs/p7_budgets.rst``). Run P8 added the SRAM and
 register clock gates and threshold-voltage recovery at every level, and
 left the top 8.0 ps short at SS on three port paths (``runs/p8_power.rst``).
+Run P9 closed the top's slack, flat timing and budgets at the cause of
+that regression, with the partitions unchanged (``runs/p9_closure.rst``).
 Run P3 was reverted, because
 the floorplan check reported a broken front-end chain, which run P4 traced
 to a fault of the check itself.

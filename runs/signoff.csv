@@ -26,17 +26,17 @@ psa_frontend,synth_cells,27106
 psa_frontend,timed_endpoints,29963
 psa_frontend,wire_length_um,246276
 psa_locator,bench_search_cycles,255
-psa_locator,cell_area_um2,3435.15
+psa_locator,cell_area_um2,3461.45
 psa_locator,core_area_um2,288111
 psa_locator,die_area_um2,288111
 psa_locator,die_aspect,4
 psa_locator,excepted_endpoints,382
 psa_locator,exceptions,18
-psa_locator,hold_slack_ns,0.009039
+psa_locator,hold_slack_ns,0.008331
 psa_locator,max_delays_ns,8.142
 psa_locator,period_ns,0.714
-psa_locator,power_mw,327.744
-psa_locator,setup_slack_ns,-0.008049
+psa_locator,power_mw,327.634
+psa_locator,setup_slack_ns,0.011751
 psa_locator,synth_cells,13822
 psa_locator,timed_endpoints,25516
-psa_locator,wire_length_um,547302
+psa_locator,wire_length_um,547948
