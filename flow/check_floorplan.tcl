@@ -367,8 +367,8 @@ foreach {clock count} $target_chains($level) {
     "$level has [llength [lsearch -all -exact $chain_clocks $clock]] chains on $clock, $count expected"
 }
 
-# Every flop is on a chain except the plain stages, and every scan
-# enable comes from scan_en.
+# Every flop is on a chain except the plain stages and the spares, and
+# every scan enable comes from scan_en.
 set off_chain 0
 set enable_faults 0
 foreach inst [$block getInsts] {
@@ -376,6 +376,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  if {[is_spare $name]} {
+    continue
+  }
   if {[is_plain_stage $name]} {
     check [expr {[$inst findITerm SI] eq "NULL"}] "plain stage $name is a scan flop"
     continue

@@ -39,7 +39,7 @@ proc partition_register_time {instance level} {
 set sum 0.0
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![is_flop [$inst getMaster]]} continue
+  if {![is_flop [$inst getMaster]] || [is_spare [$inst getName]]} continue
   set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
   incr count
 }

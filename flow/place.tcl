@@ -52,6 +52,7 @@ if {[file exists $flow_dir/place_$level.tcl]} {
 }
 
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/spares.tcl
 
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
 foreach inst $held {

@@ -161,6 +161,64 @@ set place_density                 0.70
 set max_fanout                    32
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group as {type master}, in the order the cells sit in their row. The
+# group's tie cells drive every input; SETN alone is tied high, so that
+# the reset flop is held in reset.
+set spare_prefix                  spare_
+set spare_group {
+  flop        SDFHx1_ASAP7_75t_L
+  flop_reset  DFFASRHQNx1_ASAP7_75t_L
+  nand2       NAND2xp5_ASAP7_75t_L
+  nor2        NOR2xp33_ASAP7_75t_L
+  inv         INVx1_ASAP7_75t_L
+  ao21        AO21x1_ASAP7_75t_L
+  oa21        OA21x2_ASAP7_75t_L
+  xor2        XOR2xp5_ASAP7_75t_L
+  buf         BUFx2_ASAP7_75t_L
+  tie_low     TIELOx1_ASAP7_75t_L
+  tie_high    TIEHIx1_ASAP7_75t_L
+}
+set spare_high_pins               {SETN}
+
+# Every register of the named logic must lie within spare_distance of a
+# spare of each type, Manhattan, in the routed layout. Groups are placed
+# to reach it within spare_reach of the first placement, which leaves
+# room for the registers to move in the placement that follows. Most of
+# the top's registers are held by the pins they serve and move little,
+# and its 2% allows only about one group every 60 um of spine.
+set spare_distance                40.0
+set spare_reach(psa_engine)       20.0
+set spare_reach(psa_frontend)     20.0
+set spare_reach(psa_locator)      38.0
+set spare_share_min               1.0
+set spare_share_max               2.0
+
+# Regular grid of groups as {first x, first y, x pitch, y pitch} in um.
+# The top's grid runs along the middle of the spine and up the east
+# column.
+set spare_grid(psa_engine)        {18.0 18.0 36.0 36.0}
+set spare_grid(psa_frontend)      {11.0 12.0 22.0 24.0}
+set spare_grid(psa_locator)       {30.0 10.0 60.0 60.0}
+
+# No group within this distance of an SRAM, a partition or the core's
+# edge. The SRAMs' pin channels hold much of the banks' logic and keep
+# 6 um of rows for groups; the top's channels between partitions and its
+# north strip carry routing and port buffers and take none.
+set spare_macro_keepout           3.0
+set spare_block_keepout           6.0
+set spare_edge_keepout            4.0
+
+# Logic that a late change is likeliest to touch, as regular expressions
+# on register names
+set spare_logic(psa_engine)       {^u_control\. ^u_fill\. ^u_reader\. ^u_registers\.}
+set spare_logic(psa_frontend)     {^u_control\. ^u_input\. ^u_registers\.}
+set spare_logic(psa_locator)      {^u_dispatch\. ^u_requests\. ^u_register_port\.
+                                   {^u_spine\w*\.(\w+\.)*\w*(valid|ready|full|pointer|credit|select|selected|write)_q}}
+
+# ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 

@@ -102,6 +102,10 @@ proc is_plain_stage {inst_name} {
   return 0
 }
 
+proc is_spare {inst_name} {
+  return [string match "$::spare_prefix*" $inst_name]
+}
+
 proc is_flop {master} {
   return [regexp {^(DFF|SDF)} [$master getName]]
 }

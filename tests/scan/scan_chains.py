@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-from scan_netlist import Netlist, NetlistError, flow_settings, read_lefs
+from scan_netlist import Netlist, NetlistError, flow_settings, read_lefs, spare_prefix
 
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -391,9 +391,17 @@ def main():
         elif stitched[chain.in_bit][1] != len(chain.flops):
             chain.errors.append(f"{len(chain.flops)} flops, the layout stitched {stitched[chain.in_bit][1]}")
 
-    scan_flops = [name for name, instance in netlist.instances.items() if SCAN_FLOP.match(instance.master)]
+    spares = spare_prefix(args.settings)
+    spare_flops = [name for name, instance in netlist.instances.items()
+                   if name.startswith(spares) and FLOP.match(instance.master)]
+    scan_flops = [name for name, instance in netlist.instances.items()
+                  if SCAN_FLOP.match(instance.master) and not name.startswith(spares)]
     plain_flops = [name for name, instance in netlist.instances.items()
-                   if FLOP.match(instance.master) and not SCAN_FLOP.match(instance.master)]
+                   if FLOP.match(instance.master) and not SCAN_FLOP.match(instance.master)
+                   and not name.startswith(spares)]
+    spares_on_chain = [name for name in spare_flops if name in on_chain]
+    if spares_on_chain:
+        failures.append(f"{len(spares_on_chain)} spare flops on a chain, first {spares_on_chain[0]}")
     off_chain = [name for name in scan_flops if name not in on_chain]
     if off_chain:
         failures.append(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
@@ -404,7 +412,7 @@ def main():
               f"{chain.length:>6} flops {chain.inverters:>3} inverters  {status}")
     staged = sum(len(chain.stages) for chain in chains)
     print(f"{args.level}: {len(scan_flops)} scan flops, {staged} plain pipeline stages on the chains, "
-          f"{len(plain_flops) - staged} plain flops off them")
+          f"{len(plain_flops) - staged} plain flops and {len(spare_flops)} spare flops off them")
 
     result = {
         "level": args.level,

@@ -55,6 +55,16 @@ def flow_settings(settings_file, level=None):
     return lefs, chains
 
 
+def spare_prefix(settings_file):
+    """Name prefix of the layout's spare cells, which stay off the chains."""
+    script = f"source {{{settings_file}}}\nputs $spare_prefix\n"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    prefix = result.stdout.strip()
+    if result.returncode != 0 or not prefix:
+        raise NetlistError(f"settings: no spare prefix {result.stderr.strip()}")
+    return prefix
+
+
 # ----------------------------------------------------------------------------
 # LEF
 # ----------------------------------------------------------------------------
