@@ -57,7 +57,7 @@ COMMON_INPUTS    := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_INPUTS  = $(COMMON_INPUTS) flow/floorplan.tcl flow/floorplan_$*.tcl flow/pdn_partition.tcl \
                     flow/pdn_top.tcl flow/scan_replace.tcl build/$*/synth.v \
                     $(if $(filter psa_locator,$*),$(BLOCK_VIEWS))
-PLACE_INPUTS      = $(COMMON_INPUTS) flow/place.tcl $(wildcard flow/place_$*.tcl) flow/scan_stitch.tcl tools/pnr_place.tcl \
+PLACE_INPUTS      = $(COMMON_INPUTS) flow/place.tcl $(wildcard flow/place_$*.tcl) flow/scan_stitch.tcl flow/spares.tcl tools/pnr_place.tcl \
                     constraints/$*.func.sdc build/$*/floorplan.odb $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
 ROUTE_INPUTS     := $(COMMON_INPUTS) flow/settings_route.tcl
 CTS_INPUTS        = $(ROUTE_INPUTS) flow/cts.tcl $(wildcard flow/cts_$*.tcl) tools/pnr_cts.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/placed.odb \

@@ -49,7 +49,7 @@ define scan_shift
   status=0; \
   $(SCAN_TRACE) --level $(1) --netlist $(2) --stitch-log $(3) --out $(4) $(5) \
     > $(4)/trace.log 2>&1 || status=1; \
-  grep "FAIL\|plain flops off" $(4)/trace.log; \
+  grep "FAIL\|flops off them" $(4)/trace.log; \
   if [ -f $(4)/scan_dut.sv ]; then \
     { echo $(abspath $(SCAN_CELLS)); \
       for model in $(abspath $(SCAN_OWN_MODELS)); do echo $$model; done; \
