@@ -64,3 +64,37 @@ layout-results-bad:
 	 [ $${PIPESTATUS[0]} -eq 1 ] \
 	 && grep -q "negative slack, router violations" $(CHECKS_DIR)/layout_bad/check.log \
 	 && echo "layout-results-bad: the check failed as expected"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every level's spares by type, and the distance from each register of the
+# named logic to the nearest spare of each type in the routed layout.
+SPARE_LEVELS := psa_engine psa_frontend psa_locator
+SPARE_DEF    ?= final.def
+
+.PHONY: spare-check spare-check-bad
+
+OWN_CHECKS += spare-check
+
+spare_check = FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/spare_check.py --settings flow/settings.tcl \
+              --level $(1) --def $(2) --netlist build/$(1)/synth.v
+
+spare-check:
+	@mkdir -p $(CHECKS_DIR)/spares
+	@failed=0; \
+	 $(foreach level,$(SPARE_LEVELS),$(call spare_check,$(level),build/$(level)/$(SPARE_DEF)) \
+	   | tee $(CHECKS_DIR)/spares/$(level).txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed=1;) \
+	 exit $$failed
+
+# The engine's DEF with every exclusive OR spare moved to the origin. The
+# target passes only if the check then fails on that type.
+spare-check-bad:
+	@mkdir -p $(CHECKS_DIR)/spares_bad
+	@sed '/ spare_g[0-9]*_xor2 /s/( *-\?[0-9]* *-\?[0-9]* *)/( 0 0 )/' build/psa_engine/$(SPARE_DEF) \
+	  > $(CHECKS_DIR)/spares_bad/psa_engine.def
+	@$(call spare_check,psa_engine,$(CHECKS_DIR)/spares_bad/psa_engine.def) | tee $(CHECKS_DIR)/spares_bad/check.log; \
+	 [ $${PIPESTATUS[0]} -eq 1 ] \
+	 && grep -q "FAIL: .* beyond .* of a xor2" $(CHECKS_DIR)/spares_bad/check.log \
+	 && echo "spare-check-bad: the check failed as expected"
