@@ -622,6 +622,109 @@ on M1 to M7, joins the partitions with M7 straps and has its own mesh on M8
 and M9. The M5 straps stand 2.7 um apart, since at 5.4 um the engine's drop
 reached 1.13% beside a clock buffer of its lanes.
 
+10.1 Spare cells
+----------------
+
+Every level carries groups of spare cells, so that a functional fix found
+after the masks are made can be made in the metal layers alone. A group
+contains one cell of each type in the following table, side by side in one
+row. The group's two tie cells drive every input, so every spare output is
+steady, and SETN alone is tied high, so that the reset flop is held in
+reset. Outputs are left open, and power comes from the rails like any
+other cell.
+
+.. table:: Spare group
+
+   ============  ===========================  ===============================================
+   Type          Cell                         Use in a change
+   ============  ===========================  ===============================================
+   flop          ``SDFHx1_ASAP7_75t_L``       register without reset, or a new chain member
+   flop_reset    ``DFFASRHQNx1_ASAP7_75t_L``  register with asynchronous set and reset
+   nand2         ``NAND2xp5_ASAP7_75t_L``     gating, qualifying
+   nor2          ``NOR2xp33_ASAP7_75t_L``     gating, qualifying
+   inv           ``INVx1_ASAP7_75t_L``        polarity
+   ao21          ``AO21x1_ASAP7_75t_L``       added term in a sum of products
+   oa21          ``OA21x2_ASAP7_75t_L``       added term in a product of sums
+   xor2          ``XOR2xp5_ASAP7_75t_L``      compare, toggle
+   buf           ``BUFx2_ASAP7_75t_L``        drive for a longer new net
+   tie_low       ``TIELOx1_ASAP7_75t_L``      ties the group, a new constant 0
+   tie_high      ``TIEHIx1_ASAP7_75t_L``      ties SETN, a new constant 1
+   ============  ===========================  ===============================================
+
+The spares are LVT. A metal-only change cannot swap a threshold voltage,
+and a late fix usually lands on a control path that the release has
+already closed, so the spares take the faster of the two flavors that
+the logic mainly uses. Their leakage is a few microwatts a level.
+
+The logic that a late change is likeliest to touch is the control of each
+level, named in the following table by its RTL instances. At the top, spine
+control means the valid, ready, full, pointer, credit and select registers
+of every spine stage, not its data words.
+
+.. table:: Logic covered by spares
+
+   ==================  ==========================================================================
+   Level               Instances
+   ==================  ==========================================================================
+   ``psa_engine``      ``u_control``, ``u_fill`` (request path and fills), ``u_reader``, ``u_registers``
+   ``psa_frontend``    ``u_control``, ``u_input`` (input checks), ``u_registers``
+   ``psa_locator``     ``u_dispatch``, ``u_requests``, spine control, ``u_register_port``
+   ==================  ==========================================================================
+
+Every register of that logic must lie within 40 um (Manhattan, cell centre
+to cell centre) of a spare of each type in the routed layout. A new net of
+40 um on M2 and M3 (0.17 fF and 32 ohm per um) driven by the group's
+``BUFx2`` costs about 18 ps of load delay and 4 ps of wire delay at SS,
+which is the clock's setup margin of 21 ps. A change that needs a longer
+net routes it through the group's buffer.
+
+Groups stand on a regular grid over the standard-cell area of each level,
+and further groups are added over the named logic wherever a register of
+it lies more than 20 um from every group after the first placement by
+wire length. The margin to 40 um leaves room for the registers to move
+in the placement that follows. At the top the figure is 38 um, because
+its registers are mostly held by the pins they serve and its 2% allows
+only about one group every 60 um of spine. The following table gives the grid. The spares of a
+level count between 1% and 2% of its synthesized cells.
+
+.. table:: Spare grid
+
+   ==================  ===============  ===============  =========================================
+   Level               First point um   Pitch um         Grid
+   ==================  ===============  ===============  =========================================
+   ``psa_engine``      18, 18           36 by 36         whole core, SRAM channels included
+   ``psa_frontend``    11, 12           22 by 24         whole core, SRAM channels included
+   ``psa_locator``     30, 10           60 by 60         middle of the spine and the east column
+   ==================  ===============  ===============  =========================================
+
+No group lies within 3 um of an SRAM, within 6 um of a partition or within
+4 um of the core's edge. The SRAM pin channels hold much of the banks'
+logic and keep 6 um of rows for groups. The top's channels between
+partitions and its north strip carry routing and port buffers and take no
+group. The groups are placed after the first placement, which only orders
+the scan chains, and before the timing-driven placement of the design's
+cells. They are fixed and dont_touch from then on, so no later stage
+(repair, clock tree, hold repair, threshold-voltage recovery, filler or
+ECO) sizes, moves, buffers or removes a spare. They are in every level's
+netlist, GDS and hand-off views.
+
+The spare flops are on no scan chain, with SE and SI tied low. A change
+that uses a spare flop may leave it off the chains, and its state is then
+not observable in test. Otherwise the change stitches it into the nearest
+chain in the same metal change, from the QN of the chain flop before it
+to its SI and from its QN to the SI of the next flop, with SE from the
+local scan-enable net. That chain then holds one more flop and one more
+inversion, since the scan flop has only QN, so the chain lengths that the
+scan shift check expects and the test patterns change with it.
+
+A metal-only change may alter V1 and every layer above it (M2 to M9 and
+the vias between them) with their pin and label shapes. Every layer of the
+cells' own shapes must stay as the release made it: wells, active, gate and
+gate cut, the source-drain and gate local interconnect, V0 and M1, and
+every shape of the SRAM macros. A GDS comparison of the changed level
+against the release, layer by layer, shows it (integration notes, section
+on spare cells).
+
 11 Clocking
 ===========
 
