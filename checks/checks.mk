@@ -98,3 +98,18 @@ spare-check-bad:
 	 [ $${PIPESTATUS[0]} -eq 1 ] \
 	 && grep -q "FAIL: .* beyond .* of a xor2" $(CHECKS_DIR)/spares_bad/check.log \
 	 && echo "spare-check-bad: the check failed as expected"
+
+# Placement picture of each level, the named logic's registers in blue and
+# the spare groups in red
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+SPARE_MAP_LEFS  = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+                  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+                  build/psa_engine/psa_engine.lef build/psa_frontend/psa_frontend.lef
+
+.PHONY: spare-maps
+
+spare-maps:
+	@mkdir -p $(CHECKS_DIR)/spares
+	@$(foreach level,$(SPARE_LEVELS),FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) checks/spare_map.py \
+	   --settings flow/settings.tcl --level $(level) --def build/$(level)/$(SPARE_DEF) \
+	   $(foreach lef,$(SPARE_MAP_LEFS),--lef $(lef)) --out $(CHECKS_DIR)/spares/$(level).png &&) true
