@@ -35,6 +35,7 @@ include checks/checks.mk
 include tools/flat.mk
 include checks/irskew.mk
 include checks/fill_toggle.mk
+include checks/gds_xor.mk
 
 # ----------------------------------------------------------------------------
 # Everything
@@ -92,15 +93,17 @@ test-mutants:
 	$(SIGNOFF) run signoff/psa_locator.toml --only lock,design,bench,mutants -j $(THREADS) \
 	  --out build/psa_locator/mutants
 
-early: synth
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  input=build/$$level/$(EARLY_DEF); \
-	  [ -f $$input ] || input=build/$$level/synth.v; \
-	  $(SIGNOFF) run signoff/$$level.toml --early $$input -j $(THREADS) \
-	    --out build/$$level/early || failed=1; \
-	done; \
-	exit $$failed
+# One target a level, so that make -j runs them side by side.
+EARLY_TARGETS := $(foreach level,$(LEVELS),early-$(level))
+
+.PHONY: $(EARLY_TARGETS)
+
+early: $(EARLY_TARGETS)
+
+$(EARLY_TARGETS): early-%: synth
+	@input=build/$*/$(EARLY_DEF); \
+	[ -f $$input ] || input=build/$*/synth.v; \
+	$(SIGNOFF) run signoff/$*.toml --early $$input -j $(THREADS) --out build/$*/early
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -110,13 +113,16 @@ early: synth
 # because the top reads their reports and its own run takes most of the
 # machine's memory. SIGNOFF_RECORD=--record renews the figures in
 # runs/signoff.csv, which a whole run holds the layout to.
-PARTITION_LEVELS := psa_engine psa_frontend
+# PARTITION_SIGNOFF=--release judges the partitions by the release bars in
+# the same run.
+PARTITION_LEVELS  := psa_engine psa_frontend
+PARTITION_SIGNOFF ?=
 
 signoff: layout
 	@failed=0; pids=; \
 	for level in $(PARTITION_LEVELS); do \
 	  mkdir -p build/$$level; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_RECORD) \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_RECORD) $(PARTITION_SIGNOFF) \
 	    --out build/$$level/signoff > build/$$level/signoff.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \

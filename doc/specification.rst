@@ -719,11 +719,16 @@ scan shift check expects and the test patterns change with it.
 
 A metal-only change may alter V1 and every layer above it (M2 to M9 and
 the vias between them) with their pin and label shapes. Every layer of the
-cells' own shapes must stay as the release made it: wells, active, gate and
-gate cut, the source-drain and gate local interconnect, V0 and M1, and
-every shape of the SRAM macros. A GDS comparison of the changed level
-against the release, layer by layer, shows it (integration notes, section
-on spare cells).
+cells' own shapes must stay as the release made it: wells, fins, active,
+gate and gate cut, the source-drain and gate local interconnect, V0, M1,
+the threshold-voltage and boundary layers, and the placement of every
+SRAM macro. The router draws no signal wire on M1, so a spare is reached
+through V1 onto its M1 pins. Some of the kit's cells (flops, latches and
+clock gates among them) draw V1 and M2 shapes of their own, and a change
+to those cannot be told from a wiring change by layer, but a moved or
+resized cell still shows on the layers below. A GDS comparison of the
+changed level against the release, layer by layer, shows it (integration
+notes, section 10).
 
 11 Clocking
 ===========
