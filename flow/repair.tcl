@@ -20,7 +20,8 @@ proc limit_violations {} {
   return $count
 }
 
-# Ports whose net reaches no buffer or inverter, where sign-off asks for one.
+# Ports whose net reaches anything but buffers and inverters, where sign-off
+# asks for a buffer between the port and its logic.
 # Repair can take out the buffer that placement put there. A port tied to a
 # constant, and the test ports that each mode holds constant, do not switch.
 proc bare_ports {} {
@@ -42,7 +43,9 @@ proc bare_ports {} {
     if {[lsearch -regexp $masters {^TIE}] >= 0} {
       continue
     }
-    if {[llength $masters] && [lsearch -regexp $masters {^(BUF|HB|INV|CKINV)}] < 0} {
+    # Repair can hang logic on a port net beside its buffer, which leaves
+    # the port as bare as one without.
+    if {[llength $masters] && [lsearch -regexp -not $masters {^(BUF|HB|INV|CKINV)}] >= 0} {
       lappend bare $bterm
     }
   }
