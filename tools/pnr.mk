@@ -158,7 +158,7 @@ build/psa_engine/final.gds build/psa_frontend/final.gds: build/%/final.gds: buil
 	@GDS_DEF=$(CURDIR)/$< GDS_OUT=$(CURDIR)/$@ $(GDS_TOOL) flow/gds.py > build/$*/gds.log 2>&1 \
 	 || { tail -5 build/$*/gds.log; exit 1; }
 
-build/psa_locator/final.gds: build/psa_locator/final.def flow/gds.py $(BLOCK_GDS)
+build/psa_locator/final.gds: build/psa_locator/final.def flow/gds.py $(patsubst $(CURDIR)/%,%,$(BLOCK_GDS))
 	@echo "layout: GDS of psa_locator"
 	@GDS_DEF=$(CURDIR)/$< GDS_OUT=$(CURDIR)/$@ BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_GDS="$(BLOCK_GDS)" \
 	 $(GDS_TOOL) flow/gds.py > build/psa_locator/gds.log 2>&1 \
