@@ -114,7 +114,8 @@ $(EARLY_TARGETS): early-%: synth
 # machine's memory. SIGNOFF_RECORD=--record renews the figures in
 # runs/signoff.csv, which a whole run holds the layout to.
 # PARTITION_SIGNOFF=--release judges the partitions by the release bars in
-# the same run.
+# the same run. Sign-off records no figures in a release run, so it is
+# refused together with SIGNOFF_RECORD=--record.
 PARTITION_LEVELS  := psa_engine psa_frontend
 PARTITION_SIGNOFF ?=
 
