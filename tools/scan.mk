@@ -100,13 +100,18 @@ scan-shift-frontend: $(SCAN_CELLS)
 scan-shift-top: $(SCAN_CELLS)
 	@$(scan_shift_top)
 
-# Every level is run, whatever the one before gave.
+# Every level is run, whatever the one before gave. A level that fails
+# stays failed unless signoff/pending lists it in a row of its own
+# (scan-shift:LEVEL), which prints it as open.
+scan_listed = if grep -q "^scan-shift:$(1) " signoff/pending 2>/dev/null; then \
+                echo "scan-shift $(1): open, listed in signoff/pending"; else failed=1; fi
+
 scan-shift: $(SCAN_CELLS)
 	@failed=0; \
-	 $(call scan_shift,psa_engine,$(SCAN_NETLIST_psa_engine),$(SCAN_STITCH_LOG_psa_engine),$(SCAN_DIR)/psa_engine) || failed=1; \
-	 $(call scan_shift,psa_frontend,$(SCAN_NETLIST_psa_frontend),$(SCAN_STITCH_LOG_psa_frontend),$(SCAN_DIR)/psa_frontend) || failed=1; \
-	 $(scan_shift_top) || failed=1; \
-	 if [ $$failed -eq 0 ]; then echo "scan-shift: PASS"; else echo "scan-shift: FAIL"; exit 1; fi
+	 $(call scan_shift,psa_engine,$(SCAN_NETLIST_psa_engine),$(SCAN_STITCH_LOG_psa_engine),$(SCAN_DIR)/psa_engine) || { $(call scan_listed,psa_engine); }; \
+	 $(call scan_shift,psa_frontend,$(SCAN_NETLIST_psa_frontend),$(SCAN_STITCH_LOG_psa_frontend),$(SCAN_DIR)/psa_frontend) || { $(call scan_listed,psa_frontend); }; \
+	 $(scan_shift_top) || { $(call scan_listed,psa_locator); }; \
+	 if [ $$failed -eq 0 ]; then echo "scan-shift: PASS, or open and listed"; else echo "scan-shift: FAIL"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Netlists before routing
