@@ -558,21 +558,86 @@ checks that read each view are given in the following table.
                           reads these files.
    =====================  =================================================================
 
-10 Open items
+10 Spare cells
+==============
+
+10.1 Placement and types
+------------------------
+
+Every level carries groups of eleven spare cells (specification, section
+10.1): a scan flop without reset (``SDFHx1``), a flop with asynchronous
+set and reset (``DFFASRHQNx1``), ``NAND2xp5``, ``NOR2xp33``, ``INVx1``,
+``AO21x1``, ``OA21x2``, ``XOR2xp5``, ``BUFx2`` and the tie cells
+``TIELOx1`` and ``TIEHIx1``, all LVT. A group's cells sit side by side in
+one row and are named ``spare_gNNN_TYPE`` (``spare_g012_nand2``), so a
+group and its cells are found by name in the netlist, the DEF and the
+GDS. The group's tie nets are ``spare_gNNN_low`` and ``spare_gNNN_high``.
+The spares are fixed and dont_touch in the routed database. The following
+table gives the groups of each level in release 1.3 (run P10,
+``make spare-check``). The run record P10 shows where they stand.
+
+.. table:: Spare groups by level
+
+   ==================  ======  =====  ======================  ==============================
+   Level               Groups  Cells  Share of synthesized    Nearest spare of each type,
+                                      cells                   worst register of the named
+                                                              logic
+   ==================  ======  =====  ======================  ==============================
+   ``psa_engine``      51      561    1.30% of 43,037         23.4 um
+   ``psa_frontend``    38      418    1.54% of 27,106         22.6 um
+   ``psa_locator``     25      275    1.99% of 13,822         37.7 um
+   ==================  ======  =====  ======================  ==============================
+
+``make spare-check`` prints each level's spares by type and the distance
+from every register of the named logic to the nearest spare of each type,
+from the routed DEF, and fails where a register lies beyond 40 um.
+
+10.2 Metal-only change
+----------------------
+
+A change that uses spares is made on the routed database of the level
+that holds the logic. Each used input is taken off the group's tie net
+and joined to its new driver, each used output is joined to its loads,
+and the old connections that the change replaces are cut. The router
+then routes the changed nets incrementally, with the wires of every
+changed net removed first, and the filler and the GDS are made again.
+Cells are neither added, moved nor resized, so every layer below V1
+stays as this release made it. A change in a partition also changes the
+top's GDS, in which the partition is merged, but not its layout.
+
+A change is checked as follows:
+
+* ``make gds-xor BASE=release.gds NEW=changed.gds`` compares the two
+  GDS files of the level layer by layer and fails if any layer differs
+  that a metal-only change may not alter (V1 and up may differ, M1 and
+  below may not).
+* Equivalence of the changed netlist with the changed RTL, and the
+  level's sign-off, as for any release.
+* A spare flop that joins a scan chain changes that chain's length and
+  inversion count. The scan shift check and the test patterns follow
+  the new chain (specification, section 10.1).
+
+The GDS of each level in release 1.3, its checksum and the shape count of
+every layer are given in the run record of release 1.3, so that a later
+change can be compared with it.
+
+11 Open items
 =============
 
-The items that are open at release 1.2 (run P9) are given in the following
-table.
+The items that are open at release 1.3 (run P10) are given in the
+following table.
 
 .. table:: Open items
 
    ==============================================  ==============================================
    Item                                            State
    ==============================================  ==============================================
-   Port skew across the levels                     30 top registers up to 38.9 ps after the mean
-                                                   at SS, window 35.7 ps
-   The top's own layout figures                    -11.2 / -0.9 ps with the layout's margins;
-                                                   sign-off +11.8 / +8.3 ps
+   Port skew across the levels                     top's tree imbalance, three attempts not taken
+                                                   into the flow (run record P10, section 3)
+   The top's setup slack                           +3.3 ps, one path from ``u_spine3`` to the
+                                                   request arbiter, below run P9's +11.8 ps
+   The top's own layout figures                    -11.9 / +5.0 ps with the layout's margins;
+                                                   sign-off +3.3 / +7.1 ps
    Mutants at the top                              24 of 30 caught over all modules, 26 needed;
                                                    17 of 20 in control logic, 14 needed
    SRAM timing and power                           from the fakeram views, estimates
@@ -580,8 +645,7 @@ table.
    ==============================================  ==============================================
 
 The design as a whole is not signed off. The engine and the front end
-passed their sign-off and their release bars in run P9. The top passed 29
-checks of its sign-off, setup and hold slack among them (+11.8 / +8.3 ps),
-flat timing (+12.4 / +8.4 ps) and budget conformance (58 of 58 groups);
-its mutant bar stays open. Its hand-off views come from run P9's routed
-database.
+passed their sign-off and their release bars in run P10, with their
+spares. The top's sign-off passed slack (+3.3 / +7.1 ps) and its other
+checks apart from its listed mutant bar. Its hand-off views come from run
+P10's routed database.

@@ -1036,3 +1036,49 @@ static timing would find the half cycle. The unit test
 ``tests/unit/clock_gates`` checks that every output of a gated group
 changes only at a rising edge of ``clk``, and its bad run inverts the
 gate's clock input and must fail.
+
+
+3.12 Spare cells and metal-only changes
+---------------------------------------
+
+``make spare-check`` reads each level's routed DEF and the spare plan in
+the flow settings. It counts the spares by type against the level's
+synthesized cells, checks that each spare is fixed and of the planned
+cell, and measures the Manhattan distance from every register of the named
+logic (specification, section 10.1) to the nearest spare of each type. It
+fails where a group lacks a type, where the share leaves 1 to 2%, or where
+a register lies beyond 40 um of a spare of any type. A missing file or an
+unplaced component stops it with an error. ``make spare-check-bad`` moves
+every exclusive OR spare of the engine to the origin and passes only if
+the check then fails on that type. On the engine of a trial layout it
+failed as expected:
+
+::
+
+   FAIL: 1676 registers lie beyond 40.0 um of a xor2, worst u_fill.data_q[507]$_DFF_P_ at 398.8 um
+   spare-check psa_engine: FAIL
+   spare-check-bad: the check failed as expected
+
+``make gds-xor BASE=... NEW=...`` compares two GDS files of one level layer
+by layer. Cells are paired by content, so that a partition merged into the
+top still meets its own cells, and each layer is compared by XOR where
+the pair differs. The check fails when a layer below V1 differs, lists
+every layer that differs, and stops with an error on an unreadable file,
+an ambiguous top cell or differing database units. ``make
+gds-xor-release`` compares every level with a copy that has one M3 wire
+made longer, which must pass with M3 alone differing, and each partition
+with its copy inside the top, which must not differ at all.
+``make gds-xor-bad`` compares the engine with a copy in which one inverter
+is moved by 2.16 um, and passes only if the check then fails on the base
+layers. On the engine of a trial layout it failed as expected:
+
+::
+
+   FAIL base layers differ: 1/0 well drawing, 1/251 well pin, 2/0 fin drawing, 3/251 P_SUB pin, 7/0 Gate drawing, ... 19/0 M1 drawing, 19/251 M1 pin, 88/0 SDT drawing, 100/0 BOUNDARY drawing
+   gds-xor-bad: the check failed as expected on the moved cell
+
+The comparison has known limits. Shapes of a kit cell's own V1 and M2
+(flops, latches and clock gates draw them) are judged as wiring. The
+SRAM macros have no shapes in the GDS, so only their placement is
+compared. A change that another shape of the same layer covers entirely
+does not show, and text orientation and properties are not compared.

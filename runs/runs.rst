@@ -46,6 +46,9 @@ reaches global and detailed routing.
    P9    062af29     psa_engine    sign-off     +13.5      0           +10.0  0         0      63.1          7,516
    P9    062af29     psa_frontend  sign-off     +14.4      0           +9.7   0         0      64.7          4,918
    P9    062af29     psa_locator   sign-off     +11.8      0           +8.3   0         0      83.4          3,462
+   P10   4531f9c     psa_engine    sign-off     +15.0      0           +10.2  0         0      63.2          7,536
+   P10   4531f9c     psa_frontend  sign-off     +11.0      0           +10.3  0         0      64.9          4,962
+   P10   4531f9c     psa_locator   sign-off     +3.3       0           +7.1   0         --     --            --
    ====  ==========  ============  ===========  =========  ==========  =====  ========  =====  ============  ===================
 
 WNS is for the ``clk`` path group up to run P3. From run P4 on, slack is
@@ -63,6 +66,7 @@ register clock gates and threshold-voltage recovery at every level, and
 left the top 8.0 ps short at SS on three port paths (``runs/p8_power.rst``).
 Run P9 closed the top's slack, flat timing and budgets at the cause of
 that regression, with the partitions unchanged (``runs/p9_closure.rst``).
+Run P10 added spare cells at every level (``runs/p10_spares.rst``).
 Run P3 was reverted, because
 the floorplan check reported a broken front-end chain, which run P4 traced
 to a fault of the check itself.
