@@ -80,6 +80,9 @@ module psa_scan_tb;
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
+      // A line every 500 cycles shows how far a run that does not end got.
+      if (cycle % 500 == 0)
+        $display("shift cycle %0d of %0d", cycle, CYCLES);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (!CHAIN_TRACED[chain])
           continue;
