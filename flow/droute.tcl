@@ -20,6 +20,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) \
 if {[info exists ::env(STAGE_HOOK)]} {
   source $::env(STAGE_HOOK)
 }
+hold_clock_trunk_layers
 
 # ----------------------------------------------------------------------------
 # Fillers
@@ -38,6 +39,35 @@ detailed_route \
   -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer($level) \
   -verbose 1
+
+# ----------------------------------------------------------------------------
+# Clock tree on the routed parasitics
+# ----------------------------------------------------------------------------
+
+# The tree was balanced on the placement estimate. Where a level asks for
+# it, the routed tree is evened out on its extracted parasitics, within the
+# tree's skew limit, its changed branches routed and extracted again; a
+# round is kept only where the worst slack does not suffer. The balancing
+# comes from the stage hook of the place-and-route tool
+# (balance_routed_clock_tree).
+if {[info exists clock_routed_balance($level)] && $clock_routed_balance($level)} {
+  if {![llength [info procs ::balance_routed_clock_tree]]} {
+    error "clock: the stage hook gives no balancing of a routed tree for $level"
+  }
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing
+  refresh_constraints
+  puts "Clock: routed tree before balancing"
+  report_clock_skew
+  report_worst_slack -max
+  report_worst_slack -min
+  ::balance_routed_clock_tree $clock_max_skew \
+    [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer($level) -verbose 1]
+  extract_parasitics -for_timing
+  refresh_constraints
+  puts "Clock: routed tree after balancing"
+  report_clock_skew
+}
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.

@@ -22,6 +22,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) \
 if {[info exists ::env(STAGE_HOOK)]} {
   source $::env(STAGE_HOOK)
 }
+hold_clock_trunk_layers
 
 # ----------------------------------------------------------------------------
 # Timing on the extracted routes

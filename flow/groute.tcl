@@ -22,6 +22,7 @@ set_max_fanout $max_fanout [current_design]
 if {[info exists ::env(STAGE_HOOK)]} {
   source $::env(STAGE_HOOK)
 }
+hold_clock_trunk_layers
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -31,6 +31,18 @@ set clock_routing_layers(psa_engine)   M4-M6
 set clock_routing_layers(psa_frontend) M4-M6
 set clock_routing_layers(psa_locator)  M4-M7
 
+# Layers that the top's clock trunks keep through detailed routing and
+# every ECO. The layer range above binds global routing alone: in run P9 the
+# detailed router laid the west trunk net clknet_13_0_0 on M2 for 109 of its
+# 149 um, 22 ps over the tree's estimate (run record P10, section 3.1).
+set clock_trunk_layers(psa_locator)   M4-M7
+
+# The top's routed tree is evened out on its extracted parasitics after
+# detailed routing: the routing moves the top's branches by -15 to +11 ps
+# against the placement estimate on which the tree was balanced (run record
+# P11, section 3).
+set clock_routed_balance(psa_locator) 1
+
 # Repair aims past zero by these margins, in ps. Hold inside a block reads
 # a few ps worse in flat timing than alone.
 set setup_margin                  5

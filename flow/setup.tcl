@@ -155,3 +155,57 @@ proc clock_domain {inst} {
   set edge [expr {[string match DFFL* [[$inst getMaster] getName]] || [string match SDFL* [[$inst getMaster] getName]] ? !$inverted : $inverted}]
   return [expr {$edge ? "$port/fall" : "$port/rise"}]
 }
+
+# ----------------------------------------------------------------------------
+# Clock trunks
+# ----------------------------------------------------------------------------
+
+# Nets of a clock network above its leaves: every load is a clock buffer,
+# inverter or gate, or a partition's clock pin.
+proc clock_trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+        set trunk 0
+        break
+      }
+    }
+    if {$trunk && $loads} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# The routers and repairs keep a level's clock trunks on the layers for
+# which the tree was balanced (settings_route.tcl), in every routing stage.
+# The layer range of set_routing_layers binds global routing alone; a
+# per-net rule comes from the stage hook of the place-and-route tool
+# (route_nets_on_layers). A level without an entry keeps the clock layer
+# range alone.
+proc hold_clock_trunk_layers {} {
+  global level clock_trunk_layers
+  if {![info exists clock_trunk_layers($level)]} {
+    return {}
+  }
+  set nets [clock_trunk_nets]
+  if {![llength [info procs ::route_nets_on_layers]]} {
+    error "clock: the stage hook gives no per-net layer rule for the trunks of $level"
+  }
+  if {[llength $nets]} {
+    ::route_nets_on_layers $nets $clock_trunk_layers($level)
+  }
+  puts "Clock: [llength $nets] trunk nets held to $clock_trunk_layers($level)"
+  return $nets
+}
