@@ -62,11 +62,11 @@ PLACE_INPUTS      = $(COMMON_INPUTS) flow/place.tcl $(wildcard flow/place_$*.tcl
 ROUTE_INPUTS     := $(COMMON_INPUTS) flow/settings_route.tcl
 CTS_INPUTS        = $(ROUTE_INPUTS) flow/cts.tcl $(wildcard flow/cts_$*.tcl) tools/pnr_cts.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/placed.odb \
                     $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
-GROUTE_INPUTS     = $(ROUTE_INPUTS) flow/groute.tcl tools/pnr_groute.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/cts.odb \
+GROUTE_INPUTS     = $(ROUTE_INPUTS) flow/groute.tcl tools/pnr_groute.tcl tools/pnr_corners.tcl tools/pnr_clock.tcl constraints/$*.func.sdc build/$*/cts.odb \
                     $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
-DROUTE_INPUTS     = $(ROUTE_INPUTS) flow/droute.tcl tools/pnr_droute.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/groute.odb \
+DROUTE_INPUTS     = $(ROUTE_INPUTS) flow/droute.tcl tools/pnr_droute.tcl tools/pnr_corners.tcl tools/pnr_clock.tcl constraints/$*.func.sdc build/$*/groute.odb \
                     $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
-FINAL_INPUTS      = $(ROUTE_INPUTS) flow/repair.tcl flow/final.tcl $(wildcard flow/final_$*.tcl) tools/pnr_final.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/routed.odb \
+FINAL_INPUTS      = $(ROUTE_INPUTS) flow/repair.tcl flow/final.tcl $(wildcard flow/final_$*.tcl) tools/pnr_final.tcl tools/pnr_corners.tcl tools/pnr_clock.tcl constraints/$*.func.sdc build/$*/routed.odb \
                     $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
 RECOVER_INPUTS    = $(ROUTE_INPUTS) flow/recover.tcl tools/pnr_recover.tcl tools/pnr_corners.tcl constraints/$*.func.sdc build/$*/repaired.odb \
                     $(if $(filter psa_locator,$*),$(BUDGET_INPUTS))
