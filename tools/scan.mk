@@ -102,16 +102,89 @@ scan-shift-top: $(SCAN_CELLS)
 
 # Every level is run, whatever the one before gave. A level that fails
 # stays failed unless signoff/pending lists it in a row of its own
-# (scan-shift:LEVEL), which prints it as open.
+# (scan-shift:LEVEL), which prints it as open. Where that row's reason
+# starts with "tool:", the cause lies in the simulator, and the stand-in
+# below must pass for the level to count as open rather than failed. The
+# summary reads PASS only when every level passes.
 scan_listed = if grep -q "^scan-shift:$(1) " signoff/pending 2>/dev/null; then \
-                echo "scan-shift $(1): open, listed in signoff/pending"; else failed=1; fi
+                echo "scan-shift $(1): open, listed in signoff/pending"; open="$$open $(1)"; \
+                if grep -q "^scan-shift:$(1)  *tool:" signoff/pending; then \
+                  $(call scan_standin,$(1),$(2)) || failed=1; \
+                fi; \
+              else failed=1; fi
 
 scan-shift: $(SCAN_CELLS)
-	@failed=0; \
-	 $(call scan_shift,psa_engine,$(SCAN_NETLIST_psa_engine),$(SCAN_STITCH_LOG_psa_engine),$(SCAN_DIR)/psa_engine) || { $(call scan_listed,psa_engine); }; \
-	 $(call scan_shift,psa_frontend,$(SCAN_NETLIST_psa_frontend),$(SCAN_STITCH_LOG_psa_frontend),$(SCAN_DIR)/psa_frontend) || { $(call scan_listed,psa_frontend); }; \
-	 $(scan_shift_top) || { $(call scan_listed,psa_locator); }; \
-	 if [ $$failed -eq 0 ]; then echo "scan-shift: PASS, or open and listed"; else echo "scan-shift: FAIL"; exit 1; fi
+	@failed=0; open=; \
+	 $(call scan_shift,psa_engine,$(SCAN_NETLIST_psa_engine),$(SCAN_STITCH_LOG_psa_engine),$(SCAN_DIR)/psa_engine) || { $(call scan_listed,psa_engine,$(SCAN_DIR)/psa_engine); }; \
+	 $(call scan_shift,psa_frontend,$(SCAN_NETLIST_psa_frontend),$(SCAN_STITCH_LOG_psa_frontend),$(SCAN_DIR)/psa_frontend) || { $(call scan_listed,psa_frontend,$(SCAN_DIR)/psa_frontend); }; \
+	 $(scan_shift_top) || { $(call scan_listed,psa_locator,$(SCAN_DIR)/psa_locator); }; \
+	 if [ $$failed -ne 0 ]; then echo "scan-shift: FAIL"; exit 1; \
+	 elif [ -n "$$open" ]; then echo "scan-shift: OPEN, listed in signoff/pending:$$open"; \
+	 else echo "scan-shift: PASS"; fi
+
+# ----------------------------------------------------------------------------
+# Stand-in in Verilator
+# ----------------------------------------------------------------------------
+
+# Poppy's run of the top does not end in its time limit once any register
+# has a constant clock, as the spare flops have (signoff/pending, row
+# scan-shift:psa_locator). A level listed with a reason that starts with
+# "tool:" is shifted in Verilator as well: the same bench, traced chains
+# and netlists, with cell models that Yosys writes from the kit's slow
+# Liberty and the project's clock gate under each gate's name.
+SCAN_STANDIN_SIM     ?= verilator
+SCAN_STANDIN_TIMEOUT ?= 1200
+SCAN_LIB_DIR         := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_STANDIN_LIBS    := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(sort $(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))) \
+                          $(SCAN_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+SCAN_STANDIN_CELLS   ?= $(SCAN_DIR)/standin/liberty_cells.v
+
+$(SCAN_STANDIN_CELLS):
+	@mkdir -p $(@D)
+	@for lib in $(SCAN_STANDIN_LIBS); do [ -f $$lib ] || { echo "scan stand-in: $$lib is missing"; exit 1; }; done
+	@yosys -q -p "$(foreach lib,$(SCAN_STANDIN_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $@.new" \
+	  > $(@D)/liberty_cells.log 2>&1 || { tail -5 $(@D)/liberty_cells.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# $(1) level, $(2) folder of its traced run (design.f, scan_chains.svh).
+# The result is the subshell's exit status.
+define scan_standin
+( folder=$(2)/standin; mkdir -p $$folder; rm -rf $$folder/obj $$folder/run.log; \
+  status=0; \
+  $(MAKE) -s $(SCAN_STANDIN_CELLS) || status=1; \
+  $(PYTHON) tests/scan/standin_models.py --model models/ICGx1_ASAP7_75t_R.sv \
+    --netlists $$(grep -v '^-' $(2)/design.f) --out $$folder/clock_gates.sv > $$folder/models.log 2>&1 \
+    || { cat $$folder/models.log; status=1; }; \
+  start=$$(date +%s); \
+  if [ $$status -eq 0 ]; then \
+    timeout $(SCAN_STANDIN_TIMEOUT) $(SCAN_STANDIN_SIM) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN \
+      --x-initial unique --x-assign unique --timescale 1ns/1ps \
+      $(abspath $(SCAN_STANDIN_CELLS)) $$folder/clock_gates.sv $(abspath models/fakeram_256x128.sv models/fakeram7_64x256.sv) \
+      -f $(2)/design.f -I$(2) $(abspath tests/scan/psa_scan_tb.sv) --top-module psa_scan_tb \
+      --Mdir $$folder/obj -j $(SCAN_THREADS) -O1 > $$folder/build.log 2>&1 \
+      || { echo "$(1): the stand-in build failed"; tail -5 $$folder/build.log; status=1; }; \
+  fi; \
+  if [ $$status -eq 0 ]; then \
+    timeout $(SCAN_TIMEOUT) $$folder/obj/Vpsa_scan_tb +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) \
+      > $$folder/run.log 2>&1 || status=1; \
+    sed -n '/^level /,/scan shift $(1): /p' $$folder/run.log | sed 's/^.*\(scan shift $(1): \)/\1/'; \
+    grep -q "^scan shift $(1): PASS" $$folder/run.log || status=1; \
+  fi; \
+  echo "$(1): stand-in built and simulated in $$(( $$(date +%s) - start )) s"; \
+  if [ $$status -eq 0 ]; then echo "scan-shift $(1) stand-in: PASS"; else echo "scan-shift $(1) stand-in: FAIL"; fi; \
+  exit $$status )
+endef
+
+# The stand-in alone on a level already traced by scan-shift
+.PHONY: scan-shift-standin scan-shift-standin-bad
+
+SCAN_STANDIN_LEVEL ?= psa_locator
+
+scan-shift-standin:
+	@[ -f $(SCAN_DIR)/$(SCAN_STANDIN_LEVEL)/design.f ] \
+	 || { echo "scan-shift-standin: $(SCAN_DIR)/$(SCAN_STANDIN_LEVEL) is not traced; run make scan-shift first"; exit 1; }
+	@$(call scan_standin,$(SCAN_STANDIN_LEVEL),$(SCAN_DIR)/$(SCAN_STANDIN_LEVEL))
 
 # ----------------------------------------------------------------------------
 # Netlists before routing
@@ -165,3 +238,17 @@ scan-shift-bad: $(SCAN_CELLS)
 	 && grep -q "^scan-shift psa_engine: FAIL" $(SCAN_BAD)/check.log \
 	 && echo "scan-shift-bad: PASS, the check failed on every broken chain" \
 	 || { echo "scan-shift-bad: FAIL, the check did not catch every fault"; exit 1; }
+
+# The stand-in on the engine copy of scan-shift-bad (chain 0 cut, chain 1's
+# scan enable tied low, chains 2 and 3 crossed). It passes only when the
+# stand-in fails, with chain 1 failing in the simulation itself.
+scan-shift-standin-bad: scan-shift-bad
+	@$(call scan_standin,psa_engine,$(SCAN_BAD)/run) > $(SCAN_BAD)/standin.log 2>&1; \
+	 status=$$?; \
+	 cat $(SCAN_BAD)/standin.log; \
+	 [ $$status -ne 0 ] \
+	 && grep -q "^psa_engine  *1  .*FAIL (" $(SCAN_BAD)/standin.log \
+	 && grep -q "^scan shift psa_engine: FAIL" $(SCAN_BAD)/standin.log \
+	 && grep -q "^scan-shift psa_engine stand-in: FAIL" $(SCAN_BAD)/standin.log \
+	 && echo "scan-shift-standin-bad: PASS, the stand-in failed on the broken chains" \
+	 || { echo "scan-shift-standin-bad: FAIL, the stand-in did not catch the broken chains"; exit 1; }
