@@ -1082,3 +1082,35 @@ The comparison has known limits. Shapes of a kit cell's own V1 and M2
 SRAM macros have no shapes in the GDS, so only their placement is
 compared. A change that another shape of the same layer covers entirely
 does not show, and text orientation and properties are not compared.
+
+3.13 Scan shift stand-in
+------------------------
+
+``make scan-shift`` shifts every chain of every level in the project's
+four-state simulator (integration notes, section 8). Its run of the top
+slows about thirtyfold once any register of the design has a constant
+clock, as the spare flops have, and does not end within its 300 s limit
+(run record P11, section 2). The row ``scan-shift:psa_locator`` in
+``signoff/pending`` therefore starts with ``tool:``, and for such a level
+the check runs a stand-in: the same bench, traced chains and netlists in
+Verilator, with cell models that Yosys writes from the kit's slow Liberty
+and the project's clock gate under the name of each gate in the netlists.
+The level then counts as open only if the stand-in passes, and the check's
+summary reads OPEN with the listed level. Verilator starts the registers
+at random values where the four-state simulator starts them unknown, so
+the stand-in does not see an unknown bit that a chain leaves behind; the
+chains are flushed with zeros and ones before the random block, which the
+bench compares bit by bit.
+
+``make scan-shift-standin-bad`` runs the stand-in on the damaged engine of
+``scan-shift-bad`` (chain 0 cut, one scan enable of chain 1 tied low,
+chains 2 and 3 crossed) and passes only if the stand-in fails, with chain 1
+failing in the simulation itself. On run P10's engine it failed as
+expected:
+
+::
+
+   psa_engine    1      clk        2252  true      FAIL (5213 wrong, 0 unknown, first at cycle 2252)
+   scan shift psa_engine: FAIL (4 of 4 chains, 12800 cycles)
+   scan-shift psa_engine stand-in: FAIL
+   scan-shift-standin-bad: PASS, the stand-in failed on the broken chains
