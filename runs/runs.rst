@@ -49,6 +49,9 @@ reaches global and detailed routing.
    P10   4531f9c     psa_engine    sign-off     +15.0      0           +10.2  0         0      63.2          7,536
    P10   4531f9c     psa_frontend  sign-off     +11.0      0           +10.3  0         0      64.9          4,962
    P10   4531f9c     psa_locator   sign-off     +3.3       0           +7.1   0         --     --            --
+   P11   248a850     psa_engine    sign-off     +15.0      0           +10.2  0         0      63.2          7,536
+   P11   248a850     psa_frontend  sign-off     +11.0      0           +10.3  0         0      64.9          4,962
+   P11   248a850     psa_locator   sign-off     +7.6       0           +7.2   0         --     --            --
    ====  ==========  ============  ===========  =========  ==========  =====  ========  =====  ============  ===================
 
 WNS is for the ``clk`` path group up to run P3. From run P4 on, slack is
@@ -67,6 +70,9 @@ left the top 8.0 ps short at SS on three port paths (``runs/p8_power.rst``).
 Run P9 closed the top's slack, flat timing and budgets at the cause of
 that regression, with the partitions unchanged (``runs/p9_closure.rst``).
 Run P10 added spare cells at every level (``runs/p10_spares.rst``).
+Run P11 routed the top's clock tree as it was balanced and found the cause
+of the top's scan shift time-out, with the partitions unchanged
+(``runs/p11_clock_scan.rst``).
 Run P3 was reverted, because
 the floorplan check reported a broken front-end chain, which run P4 traced
 to a fault of the check itself.

@@ -26,17 +26,17 @@ psa_frontend,synth_cells,27106
 psa_frontend,timed_endpoints,29963
 psa_frontend,wire_length_um,244835
 psa_locator,bench_search_cycles,255
-psa_locator,cell_area_um2,3647.86
+psa_locator,cell_area_um2,3684.61
 psa_locator,core_area_um2,288111
 psa_locator,die_area_um2,288111
 psa_locator,die_aspect,4
 psa_locator,excepted_endpoints,382
 psa_locator,exceptions,18
-psa_locator,hold_slack_ns,0.00709
+psa_locator,hold_slack_ns,0.007239
 psa_locator,max_delays_ns,8.142
 psa_locator,period_ns,0.714
-psa_locator,power_mw,327.548
-psa_locator,setup_slack_ns,0.003252
+psa_locator,power_mw,327.529
+psa_locator,setup_slack_ns,0.007633
 psa_locator,synth_cells,13822
 psa_locator,timed_endpoints,25516
-psa_locator,wire_length_um,555257
+psa_locator,wire_length_um,554698
