@@ -314,7 +314,11 @@ partition's clock pin, at the middle of the partition's south edge. Buffers
 ahead of each partition's clock pin (two for the front end, one for each
 engine) then bring the partition's registers within about 10 ps of the
 top's own, since the front end's own tree is 42 ps shorter than an
-engine's. ``reg_clk`` stays in the east column. The two clocks are
+engine's. The top's trunk nets are held to M4 to M7 through detailed
+routing and every ECO, and once routed the top's tree is evened out on its
+extracted parasitics, since the routing moved whole branches by up to
+16 ps against the placement estimate on which the tree was built (run
+record P11, section 3). ``reg_clk`` stays in the east column. The two clocks are
 asynchronous. Every path between them is bounded (4,714 ps from
 ``reg_clk`` to ``clk`` and 714 ps from ``clk`` to ``reg_clk`` in
 functional mode), and the register port's request and acknowledge cross
@@ -482,6 +486,13 @@ bits 0, 4, 8 and 12) and chain 20 inverted, and the others did not. Only
 shifting through every chain was simulated (``make scan-shift``). No test
 patterns were generated.
 
+The spare flops are on no chain, and their clock pins are tied low. The
+project's four-state simulator slows about thirtyfold on the whole block
+once any register has a constant clock, so the top's shift does not end
+within the check's limit there; the same shift passes in Verilator on the
+same netlists (run record P11, section 2). A test-pattern flow that
+simulates the assembled block may meet the same cost.
+
 9 Views
 =======
 
@@ -617,14 +628,15 @@ A change is checked as follows:
   inversion count. The scan shift check and the test patterns follow
   the new chain (specification, section 10.1).
 
-The GDS of each level in release 1.3, its checksum and the shape count of
-every layer are given in the run record of release 1.3, so that a later
-change can be compared with it.
+The GDS of each level in release 1.4, its checksum and the shape count of
+every layer are given in the run record of release 1.4
+(``runs/p11_gds_base/``), which is the base for a later metal-only
+change.
 
 11 Open items
 =============
 
-The items that are open at release 1.3 (run P10) are given in the
+The items that are open at release 1.4 (run P11) are given in the
 following table.
 
 .. table:: Open items
@@ -632,12 +644,13 @@ following table.
    ==============================================  ==============================================
    Item                                            State
    ==============================================  ==============================================
-   Port skew across the levels                     top's tree imbalance, three attempts not taken
-                                                   into the flow (run record P10, section 3)
-   The top's setup slack                           +3.3 ps, one path from ``u_spine3`` to the
-                                                   request arbiter, below run P9's +11.8 ps
-   The top's own layout figures                    -11.9 / +5.0 ps with the layout's margins;
-                                                   sign-off +3.3 / +7.1 ps
+   The top's setup slack                           +7.6 ps in sign-off, below release 1.2's
+                                                   +11.8 ps after three attempts at the tree
+                                                   (run record P11, section 3)
+   The top's own layout figures                    -14.7 / +8.3 ps with the layout's margins;
+                                                   sign-off +7.6 / +7.2 ps
+   The top's scan shift in the four-state          does not end; the Verilator stand-in passes
+   simulator                                       (run record P11, section 2)
    Mutants at the top                              24 of 30 caught over all modules, 26 needed;
                                                    17 of 20 in control logic, 14 needed
    SRAM timing and power                           from the fakeram views, estimates
@@ -645,7 +658,7 @@ following table.
    ==============================================  ==============================================
 
 The design as a whole is not signed off. The engine and the front end
-passed their sign-off and their release bars in run P10, with their
-spares. The top's sign-off passed slack (+3.3 / +7.1 ps) and its other
-checks apart from its listed mutant bar. Its hand-off views come from run
-P10's routed database.
+passed their sign-off and their release bars in run P11, with their
+spares, and their layouts and GDS are release 1.3's. The top's sign-off
+passed slack (+7.6 / +7.2 ps) and its other checks apart from its
+listed mutant bar. Its hand-off views come from run P11's routed database.

@@ -43,7 +43,7 @@ The simulation builds in 2 to 3 s and then runs; it does not hang. With a
 line every 500 shift cycles (now in the scan bench), run P10's top shifted
 its first 7,000 of 13,896 cycles in 25 s and then 500 cycles in 40 s: the
 first 6,980 cycles shift constant zeros and ones into chains that start
-unknown, and from there on random bits. Started with every register at 0
+unknown, and from there on random bits. Started with every register at 0,
 the same run took 167 s for its first 500 cycles, where
 run P9's whole run took 8 s. The slow-down follows the amount of defined
 switching, not a point in time.
