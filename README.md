@@ -52,7 +52,7 @@ with its figure.
 | Mutants caught, control logic | 14 of 20 | 17, 20, 17 | 17, 20, 17 | sign-off |
 | Scan shift of every level | every chain shifts | partitions pass; the top's simulation does not end | engine 3 s and front end 2 s, pass; the top stops at 300 s in the four-state simulator (listed, `tool:`), its Verilator stand-in passes in 434 s | `make scan-shift` |
 | Own checks of release 1.3 (latency 10, fill toggle, four-state, views) | pass | pass | latency 10, fill toggle 100%, four-state (0 of 12 bench runs failed), views pass | `make signoff` |
-| CI (`.ci/run`) | 30 minutes | 2,330 s (commit a6697a6, quiet machine) | **1,769 s** (commit a866b38, quiet machine) | run record P11, section 5 |
+| CI (`.ci/run`) | 30 minutes | 2,330 s (commit a6697a6, quiet machine) | **1,769 s** (commit a866b38, quiet machine); commit 248a850 then gives the top's listed four-state run 120 s instead of 300 s, not measured on its own | run record P11, section 5 |
 
 Synthesized cells: engine 43,037, front end 27,106, top 13,822. `LANES`
 is 32, the value nearest the plan's 55,000 engine cells among those that
@@ -101,8 +101,8 @@ What is open:
 ## Release 1.4
 
 Release 1.4 is the commit whose README and run record describe run P11,
-which built commit `248a850`; the later commits change only the documents
-and run records. It fixes the top's clock routing at its cause, finds the
+which built commit `248a850`; the later commits change only the documents,
+run records and `signoff/pending`. It fixes the top's clock routing at its cause, finds the
 cause of the top's scan shift time-out and adds its stand-in, and
 shortens the CI; it changes no function, and the RTL, bench and case data
 are unchanged. The partitions signed off and passed the release bars.
