@@ -154,8 +154,8 @@ The link receiver drives the event stream. It must meet the following.
 * It does not rely on ``event_ready`` between events. Outside reset,
   ``event_ready`` is high while an event is in progress or when the queue
   has room for a whole event (154 words), so the receiver must hold the
-  next event while the queue is full. Within an event ``event_ready``
-  stays high.
+  next event while the queue is full. Within an event, and while the rest
+  of a malformed event is discarded, ``event_ready`` stays high.
 * It treats a dropped event as lost. An event whose ``event_last`` comes on
   a beat other than 153, or is missing on beat 153, is discarded up to the
   next ``event_last`` and counted in ``FE_DROPPED``.

@@ -43,7 +43,7 @@ The ports of ``psa_locator`` are listed below by group.
    ``result_valid``              out    1       east   result valid
    ``result_ready``              in     1       east   result accepted
    ``result_data``               out    128     east   result
-   ``reg_clk``                   in     1       east   register clock, 100 MHz
+   ``reg_clk``                   in     1       east   register clock, 100 MHz nominal
    ``reg_rst_n``                 in     1       east   register reset, active low
    ``reg_req``                   in     1       east   access request, held until ``reg_ack``
    ``reg_write``                 in     1       east   1 for a write
@@ -227,7 +227,8 @@ All other spare bits are 0. Beats 0 and 1 of a point carry samples 0 to 95
 ===========
 
 ``reg_addr`` bits 15:8 select the partition and bits 7:0 the register.
-Every register is 32 bits and is addressed as one word.
+Every register is 32 bits and is addressed as one word. Bits outside a
+register's listed fields read 0, and writes to them are ignored.
 
 .. table:: Partition select
 
@@ -248,9 +249,9 @@ Every register is 32 bits and is addressed as one word.
    ======  ================  ======  ============  ==========================================
    0x00    ``TOP_ID``        RO      0x5053_4101   identification
    0x01    ``TOP_SCRATCH``   RW      0             scratch register
-   0x02    ``TOP_RESULTS``   RO      0             results sent
+   0x02    ``TOP_RESULTS``   RO      0             results taken on ``result_*``
    0x03    ``TOP_CREDITS``   RO      0x0000_AAAA   credits: bits 4N+3:4N for engine N
-   0x04    ``TOP_REQUESTS``  RO      0             basis requests sent
+   0x04    ``TOP_REQUESTS``  RO      0             requests taken on ``basis_req_*``
    ======  ================  ======  ============  ==========================================
 
 .. table:: Front-end registers
@@ -263,7 +264,9 @@ Every register is 32 bits and is addressed as one word.
    0x02    ``FE_EVENTS``        RO      0       complete events received
    0x03    ``FE_DROPPED``       RO      0       malformed events dropped
    0x04    ``FE_SEARCHES``      RO      0       searches sent
-   0x05    ``FE_LEVEL``         RO      0       bits 11:0, queue words in use
+   0x05    ``FE_LEVEL``         RO      0       bits 11:0, 154 words for each complete event held
+                                                plus the beats taken of the event in progress
+                                                (none while a malformed event is discarded)
    ======  ===================  ======  ======  ==========================================
 
 .. table:: Engine registers
@@ -272,10 +275,12 @@ Every register is 32 bits and is addressed as one word.
    Addr        Name                   Access  Reset        Description
    ==========  =====================  ======  ===========  ===================================================
    0x00-0x17   ``ENG_WEIGHT0`` + k    RW      0x1111_1111  weights 8k to 8k+7, weight 8k+i in bits 4i+3:4i
-   0x20        ``ENG_DONE``           RO      0            searches completed
+   0x20        ``ENG_DONE``           RO      0            results returned, of every status
    0x21        ``ENG_FILL_ERRORS``    RO      0            fills of the wrong length
    0x22        ``ENG_DROPPED``        RO      0            fill beats dropped for their tag
-   0x23        ``ENG_STATUS``         RO      0            bits 3:0 searches held, bit 4 slot A busy, bit 5 slot B busy
+   0x23        ``ENG_STATUS``         RO      0            bits 3:0 trace-queue entries in use, searches in
+                                                           slots A and B included; bit 4 slot A busy; bit 5
+                                                           slot B busy
    ==========  =====================  ======  ===========  ===================================================
 
 Counters wrap at 2^32. The outcome of requests that meet on one resource is
@@ -283,18 +288,31 @@ as follows.
 
 .. table:: Order of meeting requests
 
-   ==========================================  ==============================================================
-   Requests                                    Outcome
-   ==========================================  ==============================================================
-   event-queue write and read, same macro      the write goes first, the read one cycle later
-   trace-queue row write and compute read      the write goes first, the lanes get one empty cycle
-   slots A and B ready for the datapath        one whole phase at a time, alternating when both are ready
-   fine and coarse requests at the arbiter     fine first, round robin within each class
-   results from four engines                   round robin at each spine stage, each engine's in its own order
-   credit and dispatch, one engine, one cycle  both take effect
-   register access and core reset              the access waits and is performed after the reset ends
-   weight write during a phase                 takes effect at once; write weights only while idle
-   ==========================================  ==============================================================
+   +--------------------------------------------+-----------------------------------------------------------------+
+   | Requests                                   | Outcome                                                         |
+   +============================================+=================================================================+
+   | event-queue write and read, same macro     | the write goes first, the read one cycle later                  |
+   +--------------------------------------------+-----------------------------------------------------------------+
+   | trace-queue row write and compute read     | the write goes first, the lanes get one empty cycle             |
+   +--------------------------------------------+-----------------------------------------------------------------+
+   | slots A and B ready for the datapath       | one whole phase at a time, alternating when both are ready      |
+   +--------------------------------------------+-----------------------------------------------------------------+
+   | fine and coarse requests at the arbiter    | fine first, round robin within each class in the order that     |
+   |                                            | the specification gives (section 7.1)                           |
+   +--------------------------------------------+-----------------------------------------------------------------+
+   | results from four engines                  | round robin at each spine stage, each engine's in its own order |
+   +--------------------------------------------+-----------------------------------------------------------------+
+   | credit and dispatch, one engine, one cycle | both take effect                                                |
+   +--------------------------------------------+-----------------------------------------------------------------+
+   | register access and core reset             | the access waits and is performed after the reset ends          |
+   +--------------------------------------------+-----------------------------------------------------------------+
+   | register reset and register access         | ``reg_ack`` cleared; free whether the access is performed       |
+   +--------------------------------------------+-----------------------------------------------------------------+
+   | weight write during a phase                | takes effect at once; write weights only while idle             |
+   +--------------------------------------------+-----------------------------------------------------------------+
+   | ``FE_THRESHOLD`` or ``FE_T0_FRACTION``     | free which events, and which segments of an event, take the     |
+   | written while events are held              | new value; write them only while ``FE_LEVEL`` reads 0           |
+   +--------------------------------------------+-----------------------------------------------------------------+
 
 9 Event-queue room
 ==================
@@ -315,7 +333,8 @@ follows:
 Events are therefore released in arrival order, at most one in a cycle.
 
 At every rising edge of ``clk`` the front end sets ``event_ready`` for the
-next cycle. Inside an event it is high. Between events it is high when at
+next cycle. Within an event, and while the rest of a malformed event is
+discarded, ``event_ready`` stays high. Between events it is high when at
 most 12 complete events (1,848 words) are held after the completion and the
 release of the cycle that ends at that edge, so that the 154 words of a new
 event are free. A completion and a release in the same cycle thus cancel.

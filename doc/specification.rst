@@ -61,7 +61,9 @@ The following table gives the clocks in each mode.
    Clock        Use                             ``func``     ``shift``
    ===========  ==============================  ===========  ===========
    ``clk``      core clock, every level         0.714 ns     5.0 ns
-   ``reg_clk``  register port, top only         10.0 ns      5.0 ns
+   ``reg_clk``  register port, top only;        10.0 ns      5.0 ns
+                100 MHz nominal, from 40 MHz
+                to 100 MHz
    ===========  ==============================  ===========  ===========
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
@@ -185,10 +187,11 @@ Minimum lengths. ``rst_n`` must stay low for at least 128 ``clk`` cycles
 (91.4 ns) with ``clk`` running. This covers the three edges that the reset
 takes to reach every unit, the deepest pipeline that the reset clears
 (under 20 cycles), and the return of a register-port acknowledge that the
-reset interrupts (section 8.3: up to three ``reg_clk`` cycles, 30 ns, until
-the master has released ``reg_req`` and the core has seen it).
-``reg_rst_n`` must stay low for at least 8 ``reg_clk`` cycles (80 ns) with
-``reg_clk`` running, which covers its own synchronizer and the core's
+reset interrupts (section 8.3: up to three ``reg_clk`` cycles, 30 ns at
+100 MHz and 75 ns at 40 MHz, until the master has released ``reg_req`` and
+the core has seen it).
+``reg_rst_n`` must stay low for at least 8 ``reg_clk`` cycles (80 ns at
+100 MHz) with ``reg_clk`` running, which covers its own synchronizer and the core's
 release of an acknowledge that was pending when the register domain was
 reset (section 8.3).
 
@@ -227,9 +230,10 @@ Events are written at consecutive word addresses, modulo 2,048.
 
 ``event_ready`` is high outside reset when an event is in progress or when
 at least 154 words are free, so a new event starts only when it fits whole.
-Within an event ``event_ready`` stays high. An event is malformed when
-``event_last`` comes on a beat other than beat 153, or when beat 153 has no
-``event_last``. A malformed event is dropped: its words are released at
+Within an event, and while the rest of a malformed event is discarded,
+``event_ready`` stays high. An event is malformed when ``event_last`` comes
+on a beat other than beat 153, or when beat 153 has no ``event_last``. A
+malformed event is dropped: its words are released at
 once, beats up to and including the next ``event_last`` are discarded, and
 the register ``FE_DROPPED`` counts it once. A complete event increments
 ``FE_EVENTS``.
@@ -304,7 +308,8 @@ segment is hit.
 The normalized sample is ``n = sat12((a * R) >>> 16)``, where ``a`` is the
 aligned sample and ``sat12`` saturates to the 12-bit two's-complement range
 -2,048 to 2,047. Unit charge is 256, so a trace that settles at ``E`` settles
-at 1.0 = 256 after scaling by ``R(E)``. The range is -8.0 to +7.996. A
+at 255, or at 256 when ``E`` is a power of two of at least 2, after scaling by
+``R(E)``. The range is -8.0 to +7.996. A
 neighbour that collects much more energy than the hit segment saturates.
 Every saturated sample adds the same amount at every grid point, so it
 leaves the minimum to the other samples.
@@ -461,7 +466,11 @@ The top holds one request register for each bank of each engine, eight in
 all. Each engine's request passes one spine stage and is written into its
 register with the engine number filled in. The arbiter serves fine requests
 ahead of coarse ones, round robin within each class, into the output
-register that drives ``basis_req_valid`` and ``basis_req_data``. The output
+register that drives ``basis_req_valid`` and ``basis_req_data``. The round
+robin takes the eight request registers in the order engine 0 bank 0,
+engine 0 bank 1, engine 1 bank 0, and so on up to engine 3 bank 1. Each
+class starts from the register after the one it served last, and from
+engine 0 bank 0 after reset. The output
 register holds its request until ``basis_req_ready`` is high.
 
 7.2 Fills
@@ -533,7 +542,11 @@ At the first ``reg_clk`` edge at which the synchronized acknowledge is
 seen high and was low one edge before, ``reg_rdata`` loads the core's read
 data and ``reg_ack`` rises, both at that edge. The core drops its acknowledge when the
 synchronized request is low, and ``reg_ack`` follows two or three
-``reg_clk`` edges later.
+``reg_clk`` edges later. With both domains out of reset, ``clk`` at 1.4 GHz
+and ``reg_clk`` at 100 MHz, ``reg_ack`` rises at the fourth ``reg_clk`` edge
+after the edge at which ``reg_req`` rises; with a slower ``reg_clk`` it can
+rise at the third. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are
+low and ``reg_rst_n`` is high.
 
 The core's read-data register has no reset, so a core reset during the
 acknowledge cannot return cleared data. While the core is in reset no access
@@ -544,9 +557,9 @@ request whose acknowledge had already started to cross has been released
 before the core leaves reset, so no access is performed twice with changing
 address or data.
 
-A register reset during an access clears ``reg_ack``. The master must hold
-``reg_req`` low while ``reg_rst_n`` is asserted. The minimum ``reg_rst_n``
-length lets the core see the request fall and drop its acknowledge before
+A register reset during an access clears ``reg_ack``, and the access may or
+may not have been performed. The master must hold ``reg_req`` low while
+``reg_rst_n`` is asserted. The minimum ``reg_rst_n`` length lets the core see the request fall and drop its acknowledge before
 the register domain leaves reset.
 
 9 Throughput and latency
