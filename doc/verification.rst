@@ -685,8 +685,7 @@ on unknown ones in the four-state simulator, and from the random register
 starts of the gate-level runs. The reset edges are checked at zero delay
 only (section 3.3). A write that a core reset performs twice is
 not visible at the ports, so ``reg_reset`` checks only the value left
-behind. ``ENG_DONE`` is taken to count every search that returned a result,
-``FILL_ERROR`` ones included. ``scan_en`` and ``scan_in`` are held at 0, and
+behind. ``scan_en`` and ``scan_in`` are held at 0, and
 scan is covered by its own shift simulation, not by this testbench.
 ``test_mode`` is high only around the one reset of section 3.4, and no
 event is sent while it is high, because the specification does not say
