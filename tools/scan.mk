@@ -4,7 +4,7 @@
 
 SCAN_SIM          ?= poppy
 SCAN_THREADS      ?= 4
-SCAN_TIMEOUT      ?= 300
+SCAN_TIMEOUT      ?= 2400
 SCAN_SEED         ?= 1
 SCAN_DIR          ?= build/scan
 SCAN_KIT_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -41,8 +41,9 @@ $(SCAN_CELLS): tests/scan/cell_models.py tests/scan/scan_netlist.py flow/setting
 # ----------------------------------------------------------------------------
 
 # $(1) level, $(2) netlist, $(3) stitch log, $(4) folder, $(5) more tracing
-# options. A tracing failure still lets the traced chains shift, so that
-# every chain gets its line. The result is the subshell's exit status.
+# options, $(6) "standin" to shift in the stand-in instead of Poppy. A
+# tracing failure still lets the traced chains shift, so that every chain
+# gets its line. The result is the subshell's exit status.
 define scan_shift
 ( mkdir -p $(4); \
   rm -f $(4)/chains.json $(4)/scan_chains.svh $(4)/scan_dut.sv $(4)/design.f $(4)/sim.log; \
@@ -50,7 +51,9 @@ define scan_shift
   $(SCAN_TRACE) --level $(1) --netlist $(2) --stitch-log $(3) --out $(4) $(5) \
     > $(4)/trace.log 2>&1 || status=1; \
   grep "FAIL\|flops off them" $(4)/trace.log; \
-  if [ -f $(4)/scan_dut.sv ]; then \
+  if [ -f $(4)/scan_dut.sv ] && [ "$(6)" = standin ]; then \
+    $(call scan_standin,$(1),$(4)) || status=1; \
+  elif [ -f $(4)/scan_dut.sv ]; then \
     { echo $(abspath $(SCAN_CELLS)); \
       for model in $(abspath $(SCAN_OWN_MODELS)); do echo $$model; done; \
       echo "-f $(abspath $(4))/design.f"; \
@@ -70,14 +73,15 @@ define scan_shift
   else \
     status=1; \
   fi; \
-  if [ $$status -eq 0 ]; then echo "scan-shift $(1): PASS"; else echo "scan-shift $(1): FAIL"; fi; \
+  if [ $$status -eq 0 ]; then echo "scan-shift $(1)$(if $(6), in the stand-in): PASS"; \
+  else echo "scan-shift $(1)$(if $(6), in the stand-in): FAIL"; fi; \
   exit $$status )
 endef
 
 # The top runs with the partitions' netlists in place of their abstracts,
 # so chains 0 to 17 are shifted through the partitions as well. The
 # partitions are traced again for it, so that the top never reads a stale
-# result.
+# result. $(1) is passed on to scan_shift.
 SCAN_TOP_PARTITIONS := $(SCAN_DIR)/psa_locator/partitions
 
 define scan_shift_top
@@ -88,7 +92,7 @@ define scan_shift_top
   $(call scan_shift,psa_locator,$(SCAN_NETLIST_psa_locator),$(SCAN_STITCH_LOG_psa_locator),$(SCAN_DIR)/psa_locator,\
     --partition-map tests/scan/partition_chains.txt \
     --partition $(SCAN_TOP_PARTITIONS)/psa_engine/chains.json \
-    --partition $(SCAN_TOP_PARTITIONS)/psa_frontend/chains.json) )
+    --partition $(SCAN_TOP_PARTITIONS)/psa_frontend/chains.json,$(1)) )
 endef
 
 scan-shift-engine: $(SCAN_CELLS)
@@ -98,7 +102,7 @@ scan-shift-frontend: $(SCAN_CELLS)
 	@$(call scan_shift,psa_frontend,$(SCAN_NETLIST_psa_frontend),$(SCAN_STITCH_LOG_psa_frontend),$(SCAN_DIR)/psa_frontend)
 
 scan-shift-top: $(SCAN_CELLS)
-	@$(scan_shift_top)
+	@$(call scan_shift_top)
 
 # Every level is run, whatever the one before gave. A level that fails
 # stays failed unless signoff/pending lists it in a row of its own
@@ -117,21 +121,34 @@ scan-shift: $(SCAN_CELLS)
 	@failed=0; open=; \
 	 $(call scan_shift,psa_engine,$(SCAN_NETLIST_psa_engine),$(SCAN_STITCH_LOG_psa_engine),$(SCAN_DIR)/psa_engine) || { $(call scan_listed,psa_engine,$(SCAN_DIR)/psa_engine); }; \
 	 $(call scan_shift,psa_frontend,$(SCAN_NETLIST_psa_frontend),$(SCAN_STITCH_LOG_psa_frontend),$(SCAN_DIR)/psa_frontend) || { $(call scan_listed,psa_frontend,$(SCAN_DIR)/psa_frontend); }; \
-	 $(scan_shift_top) || { $(call scan_listed,psa_locator,$(SCAN_DIR)/psa_locator); }; \
+	 $(call scan_shift_top) || { $(call scan_listed,psa_locator,$(SCAN_DIR)/psa_locator); }; \
 	 if [ $$failed -ne 0 ]; then echo "scan-shift: FAIL"; exit 1; \
 	 elif [ -n "$$open" ]; then echo "scan-shift: OPEN, listed in signoff/pending:$$open"; \
 	 else echo "scan-shift: PASS"; fi
+
+# The partitions in Poppy and the top in the stand-in only, for CI: Poppy's
+# run of the top took 1,092 s in run P12. scan-shift, which make signoff
+# runs, shifts every level in Poppy.
+.PHONY: scan-shift-quick
+
+scan-shift-quick: $(SCAN_CELLS)
+	@failed=0; \
+	 $(call scan_shift,psa_engine,$(SCAN_NETLIST_psa_engine),$(SCAN_STITCH_LOG_psa_engine),$(SCAN_DIR)/psa_engine) || failed=1; \
+	 $(call scan_shift,psa_frontend,$(SCAN_NETLIST_psa_frontend),$(SCAN_STITCH_LOG_psa_frontend),$(SCAN_DIR)/psa_frontend) || failed=1; \
+	 $(call scan_shift_top,standin) || failed=1; \
+	 if [ $$failed -ne 0 ]; then echo "scan-shift-quick: FAIL"; exit 1; fi; \
+	 echo "scan-shift-quick: PASS, the top in the stand-in"
 
 # ----------------------------------------------------------------------------
 # Stand-in in Verilator
 # ----------------------------------------------------------------------------
 
-# Poppy's run of the top does not end in its time limit once any register
-# has a constant clock, as the spare flops have (signoff/pending, row
-# scan-shift:psa_locator). A level listed with a reason that starts with
-# "tool:" is shifted in Verilator as well: the same bench, traced chains
-# and netlists, with cell models that Yosys writes from the kit's slow
-# Liberty and the project's clock gate under each gate's name.
+# Poppy's run of the top slows about thirtyfold once any register has a
+# constant clock, as the spare flops have. The stand-in shifts a level in
+# Verilator: the same bench, traced chains and netlists, with cell models
+# that Yosys writes from the kit's slow Liberty and the project's clock gate
+# under each gate's name. scan-shift runs it as well for a level that
+# signoff/pending lists with a reason that starts with "tool:".
 SCAN_STANDIN_SIM     ?= verilator
 SCAN_STANDIN_TIMEOUT ?= 1200
 SCAN_LIB_DIR         := $(FLOW_HOME)/platforms/asap7/lib/NLDM
