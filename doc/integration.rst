@@ -488,10 +488,9 @@ patterns were generated.
 
 The spare flops are on no chain, and their clock pins are tied low. The
 project's four-state simulator slows about thirtyfold on the whole block
-once any register has a constant clock, so the top's shift does not end
-within the check's limit there; the same shift passes in Verilator on the
-same netlists (run record P11, section 2). A test-pattern flow that
-simulates the assembled block may meet the same cost.
+once any register has a constant clock (run record P11, section 2), and
+the top's shift took 1,092 s there (run record P12). A test-pattern flow
+that simulates the assembled block may meet the same cost.
 
 9 Views
 =======
@@ -636,8 +635,8 @@ change.
 11 Open items
 =============
 
-The items that are open at release 1.4 (run P11) are given in the
-following table.
+The items that are open after run P12, which repeated release 1.4's
+layout (run P11), are given in the following table.
 
 .. table:: Open items
 
@@ -649,8 +648,6 @@ following table.
                                                    (run record P11, section 3)
    The top's own layout figures                    -14.7 / +8.3 ps with the layout's margins;
                                                    sign-off +7.6 / +7.2 ps
-   The top's scan shift in the four-state          does not end; the Verilator stand-in passes
-   simulator                                       (run record P11, section 2)
    Mutants at the top                              24 of 30 caught over all modules, 26 needed;
                                                    17 of 20 in control logic, 14 needed
    SRAM timing and power                           from the fakeram views, estimates

@@ -1088,14 +1088,18 @@ does not show, and text orientation and properties are not compared.
 ``make scan-shift`` shifts every chain of every level in the project's
 four-state simulator (integration notes, section 8). Its run of the top
 slows about thirtyfold once any register of the design has a constant
-clock, as the spare flops have, and does not end within its 300 s limit
-(run record P11, section 2). The row ``scan-shift:psa_locator`` in
-``signoff/pending`` therefore starts with ``tool:``, and for such a level
-the check runs a stand-in: the same bench, traced chains and netlists in
-Verilator, with cell models that Yosys writes from the kit's slow Liberty
-and the project's clock gate under the name of each gate in the netlists.
-The level then counts as open only if the stand-in passes, and the check's
-summary reads OPEN with the listed level. Verilator starts the registers
+clock, as the spare flops have (run record P11, section 2). It did not end
+within the earlier 300 s limit, and passed in 1,092 s once the limit was
+2,400 s (run record P12). ``make signoff`` runs it so.
+
+The stand-in shifts a level with the same bench, traced chains and
+netlists in Verilator, with cell models that Yosys writes from the kit's
+slow Liberty and the project's clock gate under the name of each gate in
+the netlists. CI shifts the top in the stand-in only
+(``make scan-shift-quick``), because the four-state run would end after
+CI's 30 minutes. ``make scan-shift`` runs it as well for a level that
+``signoff/pending`` lists with a reason that starts with ``tool:``; the
+level then counts as open only if the stand-in passes. Verilator starts the registers
 at random values where the four-state simulator starts them unknown, so
 the stand-in does not see an unknown bit that a chain leaves behind; the
 chains are flushed with zeros and ones before the random block, which the
