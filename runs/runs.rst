@@ -52,6 +52,9 @@ reaches global and detailed routing.
    P11   248a850     psa_engine    sign-off     +15.0      0           +10.2  0         0      63.2          7,536
    P11   248a850     psa_frontend  sign-off     +11.0      0           +10.3  0         0      64.9          4,962
    P11   248a850     psa_locator   sign-off     +7.6       0           +7.2   0         --     --            --
+   P12   b40be13     psa_engine    sign-off     +15.0      0           +10.2  0         0      63.2          7,536
+   P12   b40be13     psa_frontend  sign-off     +11.0      0           +10.3  0         0      64.9          4,962
+   P12   b40be13     psa_locator   sign-off     +7.6       0           +7.2   0         --     --            --
    ====  ==========  ============  ===========  =========  ==========  =====  ========  =====  ============  ===================
 
 WNS is for the ``clk`` path group up to run P3. From run P4 on, slack is
@@ -73,6 +76,9 @@ Run P10 added spare cells at every level (``runs/p10_spares.rst``).
 Run P11 routed the top's clock tree as it was balanced and found the cause
 of the top's scan shift time-out, with the partitions unchanged
 (``runs/p11_clock_scan.rst``).
+Run P12 rebuilt every level on a new machine, equal to run P11 byte for
+byte, and ran the top's scan shift to its end
+(``runs/p12_rebuild_scan.rst``).
 Run P3 was reverted, because
 the floorplan check reported a broken front-end chain, which run P4 traced
 to a fault of the check itself.
