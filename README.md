@@ -26,7 +26,10 @@ only the listed mutant bar is open. The top, and with it the design as a
 whole, is therefore **not signed off**. The figures below come from run
 P11 (record in `runs/p11_clock_scan.rst`) unless a row names another
 source; run P10 is release 1.3. Each open item stands in `signoff/pending`
-with its figure.
+with its figure. Run P12 rebuilt every level from a clean checkout of
+commit `b40be13` on a replaced machine: every GDS and every figure equals
+run P11's, and the top's scan shift, run to its end, passes (record in
+`runs/p12_rebuild_scan.rst`).
 
 | Target (specification or release work) | Limit | Run P10 | Run P11 | Source |
 |---|---|---|---|---|
@@ -50,7 +53,7 @@ with its figure.
 | Core cycles per search (`FIGURE search_cycles`) | <= 700 | 255 | 255 | bench `+test=workload` |
 | Mutants caught, all modules | 26 of 30 | engine 28, front end 29, top 24 | engine 28, front end 29, top 24 | sign-off |
 | Mutants caught, control logic | 14 of 20 | 17, 20, 17 | 17, 20, 17 | sign-off |
-| Scan shift of every level | every chain shifts | partitions pass; the top's simulation does not end | engine 3 s and front end 2 s, pass; the top stops at 300 s in the four-state simulator (listed, `tool:`), its Verilator stand-in passes in 434 s | `make scan-shift` |
+| Scan shift of every level | every chain shifts | partitions pass; the top's simulation does not end | engine 3 s and front end 2 s, pass; the top stopped at the 300 s limit in the four-state simulator, its Verilator stand-in passed in 434 s; run P12: every level passes, the top in 1,092 s with the limit at 2,400 s | `make scan-shift` |
 | Own checks of release 1.3 (latency 10, fill toggle, four-state, views) | pass | pass | latency 10, fill toggle 100%, four-state (0 of 12 bench runs failed), views pass | `make signoff` |
 | CI (`.ci/run`) | 30 minutes | 2,330 s (commit a6697a6, quiet machine) | **1,769 s** (commit a866b38, quiet machine); commit 248a850 then gives the top's listed four-state run 120 s instead of 300 s, not measured on its own | run record P11, section 5 |
 
@@ -62,14 +65,13 @@ What is closed:
 
 * Whole sign-off of the engine and of the front end, with the release
   bars, with their spares in (run P11, unchanged from run P10).
-* The cause of the top's scan shift time-out: a register with a constant
-  clock, as every spare flop has, slows the project's four-state simulator
-  about thirtyfold on the whole block (run record P11, section 2). The
-  netlist is as the specification plans it, so the row stays listed with
-  a `tool:` reason, and the smallest own check stands in: the same shift
-  in Verilator with cell models from the kit's Liberty
-  (`make scan-shift-standin`), which passes at the top and fails on a
-  damaged engine (`make scan-shift-standin-bad`).
+* The top's scan shift: a register with a constant clock, as every spare
+  flop has, slows the project's four-state simulator about thirtyfold on
+  the whole block (run record P11, section 2), and the shift passes every
+  chain once given the time, 1,092 s (run P12). CI shifts the top in a
+  Verilator stand-in with cell models from the kit's Liberty
+  (`make scan-shift-quick`), which fails on a damaged engine, and
+  `make signoff` runs the four-state shift of every level.
 * The top's clock tree is routed as it was balanced: its trunk nets keep
   M4-M7 through every routing stage and ECO, and the routed tree is
   evened out on its extracted parasitics. The top's registers now lie
@@ -88,8 +90,6 @@ What is open:
   section 3.2). What limits them: the 5% derates on the top's 590 ps of
   clock insertion, which its registers need to meet the partitions'
   registers, and a scan input path through hold delay cells.
-* The top's scan shift in the project's four-state simulator (listed
-  `tool:`, with the Verilator stand-in passing).
 * The top's own layout figures (-14.7 / +8.3 ps) with the layout's 8 ps
   margin; sign-off passes.
 * Mutants at the top: 24 of 30 over all modules (17 of 20 in control logic), against 26 (verification
@@ -115,14 +115,25 @@ hand-off views of every level into `build/views/`. The integration notes
 shift in simulation (section 8) and how a metal-only change is made and
 checked (section 10).
 
+## After release 1.4
+
+The commits after release 1.4 change no built file. The Interface
+specification and the specification now state the register fields'
+meaning and unlisted bits, the outcome of three more meeting requests, the
+arbiter's order, `event_ready` while a malformed event is discarded, the
+`reg_clk` range (40 MHz to 100 MHz), the register access time and the
+normalized level of a settled trace. The scan shift check gives each
+simulation 2,400 s, so the top's four-state shift ends and passes, and CI
+shifts the top in the Verilator stand-in (run P12).
+
 ## Use
 
 The test command is `make test` (model tests, unit tests and the bench
 sign-off of every level). `make synth`, `make layout`, `make early`,
 `make equiv`, `make equiv-final`, `make test-mutants` and the own checks
 (`make scan-shift fourstate bench-fourstate latency slvt-share
-layout-results views fill-toggle spare-check`; `make scan-shift-standin` for the
-top's scan shift in Verilator) run the other steps that CI runs (`.ci/run`), and `make gds-xor-release spare-maps gds-base` the release's GDS comparison, spare pictures and GDS record.
+layout-results views fill-toggle spare-check`; `make scan-shift-quick` for the
+scan shift with the top in Verilator, as CI runs it) run the other steps that CI runs (`.ci/run`), and `make gds-xor-release spare-maps gds-base` the release's GDS comparison, spare pictures and GDS record.
 `make layout` takes every level from RTL to GDS, and `make signoff` then
 runs the whole sign-off of the two partitions side by side and of the top
 after them, and the project's own checks, among them the flat timing, the
