@@ -11,3 +11,11 @@ source [file join [file dirname [info script]] pnr_corners.tcl]
 
 # The clock trunks keep their layers, and the routed tree can be balanced
 source [file join [file dirname [info script]] pnr_clock.tcl]
+
+# Hold repair that pads only the ends missing its margin
+proc ::hold_repair_options {missed_only} {
+  if {$missed_only} {
+    return {-hold_missed_only}
+  }
+  return {}
+}
