@@ -48,13 +48,14 @@ set port_buffer     BUFx4f_ASAP7_75t_R
 
 
 # A level may take out delay that its routed fast corner does not need,
-# and give hold repair options of its own.
+# and have hold repair pad only the ends that miss its margin.
 set trims {}
-set eco_hold_options {}
+set eco_hold_missed_only 0
 if {[file exists $flow_dir/final_$level.tcl]} {
   source $flow_dir/final_$level.tcl
   set trims [fill_hold_delays $fill_hold_margin]
 }
+set eco_hold_options [::hold_repair_options $eco_hold_missed_only]
 
 # Only a design that misses its timing, a slew or load limit or a port
 # buffer, or has delay to take out, is touched. Fillers leave room for the

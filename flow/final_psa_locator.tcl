@@ -7,7 +7,7 @@
 # port buffers of the front end's event inputs from BUFx2 into HB1xp67
 # delay cells at ends that met hold at FF with 27 ps to spare, and spent
 # 38 ps of their setup slack at SS (run record P9, section 3).
-set eco_hold_options {-hold_missed_only}
+set eco_hold_missed_only 1
 
 # The top's hold in sign-off follows its own layout's to within a few ps
 # at FF, so its last repair aims at 8 ps of hold, over the 5 ps of the
