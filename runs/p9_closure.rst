@@ -23,7 +23,7 @@ cause and its fix (section 3), the trial layouts that decided the fixes
   the scripts of this record copied beside them. For each path it times
   the top as sign-off does, one openroad session a corner on sign-off's
   own database and parasitics, and as the top's last layout stage does,
-  laypnr on the final database with the layout's extraction and that
+  the layout tool on the final database with the layout's extraction and that
   commit's own layout constraints. The table is written by
   ``checks/path_terms.py``. Run P7's top had no parasitics of SS and FF
   left, so ``signoff run --only parasitics,slack`` was run on its clone
@@ -174,8 +174,8 @@ mean; sign-off's register lies on the mean.
 -------------------------------------------
 
 The top's layout sets its side of each input budget as an output delay on
-the partition's pin. In laypnr, as its message STA-3442 says, an output
-delay on a pin takes the place of the timing view's own setup check there
+the partition's pin. In the layout tool's timer, as its own warning says,
+an output delay on a pin takes the place of the timing view's own setup check there
 for the paths that it ends (the check still stands in sign-off, which
 reads no budget). Run P8's layout therefore judged the event inputs by the
 budget (+6.2 ps on ``event_data[98]``) while sign-off judged them by the
@@ -243,9 +243,10 @@ sign-off found -0.8 ps.
 Stepping through the last stage on trial T4's routed top, the port buffer
 of ``event_data[89]`` was a BUFx2 with +40.4 ps of setup and +26.7 ps of
 hold at FF after setup repair, and an HB1xp67 with +2.5 and +43.5 ps after
-hold repair, whose margin was 5 ps. laypnr's hold repair keeps slack in
-hand at ends that meet its margin unless told otherwise. The top's last
-repair now runs with ``-hold_missed_only`` (``flow/final_psa_locator.tcl``):
+hold repair, whose margin was 5 ps. The layout tool's hold repair keeps
+slack in hand at ends that meet its margin unless told otherwise. The
+top's last repair now pads only the ends that miss its margin
+(``flow/final_psa_locator.tcl``, with the option in ``tools/``):
 on the same database it resized 81 cells and inserted 110 hold buffers
 instead of 824 and 731, and left that port buffer alone. Its margin is
 8 ps at the top, so that the worst hold stays over run P7's 6.7 ps; the
