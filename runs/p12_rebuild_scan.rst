@@ -27,6 +27,13 @@ flow are unchanged.
   top in the Verilator stand-in, as CI runs it) side by side on the same
   build, and ``make scan-shift-quick`` on the damaged engine of
   ``make scan-shift-bad``.
+- ``make -j 2 layout THREADS=6`` on the same clone at commit 1ee8d14, after
+  the last repair's hold option moved from the flow into the stage hook
+  (section 4).
+- ``.ci/run`` on a clean clone of commit 1ee8d14 with an empty HOME on the
+  quiet machine (section 5). A first start of it was stopped after a
+  minute, and its processes, which went on writing into the clone by
+  absolute path, were killed before the measured start in a new folder.
 
 2 Rebuild
 =========
@@ -108,7 +115,43 @@ crossed), in the engine's own run and in all four engines at the top:
    scan-shift psa_locator in the stand-in: FAIL
    scan-shift-quick: FAIL
 
-4 What stays open
+4 The last repair's hold option
+===============================
+
+The top's last repair pads hold only at ends that miss its margin (run
+record P9, section 3.5). The flow held that option of the layout tool's
+own; it now sets ``eco_hold_missed_only`` and takes the option from the
+stage hook, so that the flow holds only OpenROAD's commands. The final
+stage ran again at every level and wrote the same repaired databases:
+the stages after it were not redone, and every level's ``final.gds`` and
+``final.v`` kept their md5.
+
+5 CI
+====
+
+``.ci/run`` took 810 s (13 min 30 s) and passed all 20 steps. The new
+machine runs about twice as fast as the old one, which is the main cause
+against run P11's 1,769 s; the following table gives the longer steps.
+
+.. table:: CI steps, seconds
+
+   =====================  ===============  ===============
+   Step                   a866b38 (P11)    1ee8d14 (P12)
+   =====================  ===============  ===============
+   Layout                 851              344
+   Early sign-off         233              133
+   Scan shift             832, in the      252, in the
+                          background       background
+   Bench (background)     355              140
+   Mutants (background)   1,197            777
+   Whole run              1,769            810
+   =====================  ===============  ===============
+
+The scan shift now shifts the top in the stand-in only (``make
+scan-shift-quick``); before, it ran the listed four-state run of the top
+until its limit and the stand-in after it.
+
+6 What stays open
 =================
 
 * The top's mutant bar, 24 of 30 (26 needed), and its setup slack of
@@ -118,5 +161,3 @@ crossed), in the engine's own run and in all four engines at the top:
 * CI's scan shift of the top is two-state: the stand-in does not see an
   unknown bit that a chain leaves behind. Only ``make signoff`` runs the
   four-state shift of the top.
-* The CI time with the quick scan shift was not measured on a quiet
-  machine.
