@@ -55,7 +55,7 @@ run P11's, and the top's scan shift, run to its end, passes (record in
 | Mutants caught, control logic | 14 of 20 | 17, 20, 17 | 17, 20, 17 | sign-off |
 | Scan shift of every level | every chain shifts | partitions pass; the top's simulation does not end | engine 3 s and front end 2 s, pass; the top stopped at the 300 s limit in the four-state simulator, its Verilator stand-in passed in 434 s; run P12: every level passes, the top in 1,092 s with the limit at 2,400 s | `make scan-shift` |
 | Own checks of release 1.3 (latency 10, fill toggle, four-state, views) | pass | pass | latency 10, fill toggle 100%, four-state (0 of 12 bench runs failed), views pass | `make signoff` |
-| CI (`.ci/run`) | 30 minutes | 2,330 s (commit a6697a6, quiet machine) | **1,769 s** (commit a866b38, quiet machine); commit 248a850 then gives the top's listed four-state run 120 s instead of 300 s, not measured on its own | run record P11, section 5 |
+| CI (`.ci/run`) | 30 minutes | 2,330 s (commit a6697a6, quiet machine) | **1,769 s** (commit a866b38, quiet machine); run P12: **810 s**, 20 of 20 passed (commit 1ee8d14, the new machine, which runs about twice as fast) | run records P11, section 5, and P12, section 5 |
 
 Synthesized cells: engine 43,037, front end 27,106, top 13,822. `LANES`
 is 32, the value nearest the plan's 55,000 engine cells among those that
@@ -77,7 +77,8 @@ What is closed:
   evened out on its extracted parasitics. The top's registers now lie
   within 19.5 ps once routed (run P10: 30.2 ps), and the mean register
   arrival, from which the port delays count, moved by 0.2 ps.
-* The CI time: 1,769 s on a quiet machine, all 20 steps passed.
+* The CI time: 1,769 s on a quiet machine, all 20 steps passed; 810 s on
+  the new machine (run P12).
 * Each level's GDS base for a later metal-only change:
   `runs/p11_gds_base/` (the partitions' GDS is byte for byte release
   1.3's; the top's is new).
@@ -94,6 +95,8 @@ What is open:
   margin; sign-off passes.
 * Mutants at the top: 24 of 30 over all modules (17 of 20 in control logic), against 26 (verification
   document, section 3.8).
+* CI shifts the top two-state only, so an unknown bit that a chain leaves
+  behind is seen only by `make signoff`.
 * Figures that rest on the fakeram views are estimates, and the reset's
   assertion paths through the synchronizers' clear pins are not timed
   (design review, row C5).
@@ -124,7 +127,9 @@ arbiter's order, `event_ready` while a malformed event is discarded, the
 `reg_clk` range (40 MHz to 100 MHz), the register access time and the
 normalized level of a settled trace. The scan shift check gives each
 simulation 2,400 s, so the top's four-state shift ends and passes, and CI
-shifts the top in the Verilator stand-in (run P12).
+shifts the top in the Verilator stand-in (run P12). The top's last repair
+takes its hold option from the stage hook in `tools/` instead of the flow,
+and every level's layout came out the same (run P12, section 4).
 
 ## Use
 
